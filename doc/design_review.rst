@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. design_review.rst  Guingamp-CTE findings of the plan review
+.. ===========================================================================
+
+==========================================
+Guingamp-CTE design review
+==========================================
+
+1 Findings
+==========
+
+The plan was reviewed on the requirements and the plan alone, before any
+design work, and every finding was shown with a failing case worked through
+the plan. Each fix below is part of *Guingamp-CTE specification*. A finding of
+high severity would have broken the function or a target in normal use, and
+one of medium severity gives a wrong result in a rarer case.
+
+The findings, their fixes and the test or run that covers each are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - With a registered ``evt_ready``, ready rises while record R0 is shown.
+       R0 is taken at edge k, but the output register still sees the old
+       ready and keeps R0, which is taken a second time at edge k+1. A fall
+       of ready loses a record in the same way.
+     - high
+     - ``evt_ready`` is the one data input without a port register. It drives
+       the output register's load enable and the FIFO read directly, and the
+       output flops and the read pointer are placed at the east edge.
+     - Bench run ``fifo`` with random ``evt_ready``, every record checked
+       once and in order against the reference model. Port timing of
+       ``evt_ready`` (671 ps) at sign-off.
+   * - R2
+     - Line X in state M is replaced at its index by line Y. The DirtyEvict
+       of X then misses, is allocated as I/I and is flagged illegal. The
+       untracked map had no clear, so three drops a cycle on one bank mark
+       all 128 indices after about 230 cycles and the bank stops checking.
+     - high
+     - An unknown bit in each entry, set by the sweep, by allocation on a tag
+       miss, by an overflow map bit and by an illegal transition. No legality
+       flag is raised while it is set, and a message that determines the
+       state clears it. The bank clears the overflow bit of every index it
+       updates.
+     - Bench run (name to be fixed) with a replacement under an outstanding
+       transaction, a same-bank storm followed by legal traffic, and a first
+       message in mid-transaction. Pipeline model of *Guingamp-CTE protocol
+       model check*.
+   * - R3
+     - The record of a configuration read and a trigger record reach the
+       single FIFO write port at one edge, and one is lost. A counter read
+       also misses the hits of messages that came before it.
+     - high
+     - Reads travel beside lane 0 and sample their register once every
+       earlier message has passed the sequence stage. The sequencer is the
+       only FIFO writer, trigger records first, and read-back records wait
+       in a queue of four. A read that finds the queue full is dropped and
+       counted.
+     - Bench run ``config`` with reads during triggering traffic, every
+       record accounted for and in order.
+   * - R4
+     - A slot is reprogrammed during traffic. A message matched under the old
+       range meets the new class mask at the class stage and hits where
+       neither setting allows.
+     - medium
+     - The slot enable gates the match bit. The other slot fields accept a
+       write only after 16 disabled cycles, longer than any message is in
+       flight. The program is written only while the sequencer is stopped.
+       Refused writes are counted.
+     - Bench run ``config``. Writes to an enabled slot and to a running
+       program are refused and counted, and reprogramming during traffic
+       gives no mixed hit.
+   * - R5
+     - ``bp_trig_out`` crossed by a toggled flag. Two triggers three core
+       cycles (3.5 ns) apart toggle the flag back within one trig_clk period
+       of 6.4 ns, and neither is seen. A core reset alone clears a set flag
+       and makes a false pulse.
+     - high
+     - A four-phase request and acknowledge per line, and triggers during a
+       handshake merge into its pulse. Both resets clear request and
+       acknowledge, and ``bp_trig_out`` is low while either domain is in
+       reset. The edge detect of ``bp_trig_in`` is held off for four cycles
+       after either reset ends.
+     - Bench run ``resets``, each reset alone in mid-traffic with the outputs
+       checked and an access in the first cycle after each reset. Bench run
+       (name to be fixed) with triggers closer than one handshake. Crossing
+       check at sign-off.
+   * - R6
+     - The trig_clk flops at the end of chain 7. ``scan_out[7]`` is launched
+       by trig_clk but budgeted against core_clk, and in func the nearest
+       edges of the two clocks are 8 ps apart, so setup fails by about
+       500 ps. The scan arcs ignore SE, so the step between the domains stays
+       timed in func.
+     - high
+     - Chain 7 starts with the trig_clk flops, then a ``DLLx1`` lockup latch,
+       then core_clk flops, so every scan output is launched by core_clk. The
+       trig to core step gets set_max_delay of 1.176 ns with its reason, and
+       ``scan_in`` gets a func budget.
+     - Sign-off timing in func and shift. Scan shift simulation through every
+       chain.
+   * - R7
+     - About 130 clock gates left under a trunk of their own give more than
+       80 ps of skew. Balancing them adds a gate stage of 44 to 73 ps and
+       takes insertion past 350 ps.
+     - high
+     - The tree is budgeted by stage (200, 45, 60 and 45 ps). Every gate sits
+       at one level of the tree and drives at most 6 fF, then a leaf buffer.
+       Ungated leaves get a matched delay. SLVT clock buffers are the
+       fallback and count in the SLVT share.
+     - Own insertion and skew check at every corner after the clock tree.
+       Own SLVT share check.
+   * - R8
+     - Four bank columns of 20 um need 80 um, but the middle third of the
+       outline is about 58 um wide. The west third held 29 k cells at about
+       68% before any growth.
+     - high
+     - Regions sized by cell area, west about 52 um, bank region about 88 um
+       at a 22 um pitch and east about 37 um. The queues sit in the band
+       between the macro rows, each macro has a 1 um halo, and the core is
+       near 177 x 111 um.
+     - Density map and utilization check at trial placement. CI check of the
+       placed floorplan (utilization, keep-outs, pin sides, macro
+       orientation). Layout picture.
+   * - R9
+     - A macro clock lead of 40 ps built from tree stages shrinks to about
+       24 ps at FF. About 720 write pins of the ten macros then miss hold by
+       about 11 ps, and the repair buffers land inside the tracker loop.
+     - medium
+     - The lead is specified at FF. Hold buffers are planned on the write
+       address and enable, and 25 ps of the tracker loop is set aside for
+       them.
+     - Hold at FF at sign-off. Worst-path report of the tracker loop at SS.

@@ -1,0 +1,542 @@
+.. ===========================================================================
+.. interface.rst  Guingamp-CTE ports, registers and formats
+.. ===========================================================================
+
+==========================================
+Guingamp-CTE interface
+==========================================
+
+Guingamp-CTE watches one CXL link. It takes up to four decoded messages per
+core cycle on its west edge, tracks the host-side and device-side state of
+1,024 lines, and reports programmed conditions as trigger pulses and event
+records on its east edge. This document gives everything that can be seen at
+the ports: timing of each port, message and record formats, the
+configuration registers, the transition table and the outcome wherever two
+requests meet on one line or one resource. A testbench can be written from it
+alone.
+
+1 Ports
+=======
+
+All ports are listed in the table below. Times are in core_clk cycles unless
+stated. The block has exactly these ports.
+
+=================  =====  ===  ========  =====  ==========================================
+Port               Width  Dir  Clock     Edge   Function
+=================  =====  ===  ========  =====  ==========================================
+``core_clk``       1      in   --        south  core clock, 850 MHz
+``trig_clk``       1      in   --        south  backplane trigger clock, 156.25 MHz
+``core_rst_n``     1      in   async     south  core domain reset, active low
+``trig_rst_n``     1      in   async     south  trigger domain reset, active low
+``lane0_valid``    1      in   core_clk  west   message valid, lane 0 (lanes 1 to 3 alike)
+``lane0_msg``      96     in   core_clk  west   decoded message, lane 0 (lanes 1 to 3 alike)
+``evt_valid``      1      out  core_clk  east   event record valid
+``evt_data``       128    out  core_clk  east   event record
+``evt_ready``      1      in   core_clk  east   capture controller ready
+``trig_line``      8      out  core_clk  east   trigger lines, one-cycle pulses
+``bp_trig_in``     4      in   trig_clk  south  backplane trigger inputs
+``bp_trig_out``    4      out  trig_clk  south  backplane trigger outputs
+``scan_en``        1      in   --        south  scan shift enable, 0 in functional mode
+``scan_in``        8      in   core_clk  south  scan chain inputs (``scan_in[7]`` on trig_clk)
+``scan_out``       8      out  core_clk  south  scan chain outputs
+=================  =====  ===  ========  =====  ==========================================
+
+Every input except ``evt_ready``, the clocks, the resets and ``scan_en`` is
+registered by one flop at the port. Every output is driven by a flop.
+``evt_ready`` drives the load enable of the output register and the FIFO read
+combinationally. ``scan_out`` is held low in the RTL, because the chains are
+stitched in the layout.
+
+The lanes are never stalled. A message is taken at every rising edge of
+core_clk at which its ``laneN_valid`` is high. Lane order within one sample is
+lane 0 first, then lanes 1, 2 and 3.
+
+2 Message format
+================
+
+A message is 96 bits, laid out as in the table below.
+
+========  =====  ====================================================
+Bits      Width  Field
+========  =====  ====================================================
+[95:64]   32     timestamp
+[63:50]   14     tag (register address in a configuration packet)
+[49:10]   40     line address (write data in a configuration packet)
+[9:5]     5      opcode
+[4:2]     3      channel
+[1]       1      direction: 0 host to device, 1 device to host
+[0]       1      reserved, ignored
+========  =====  ====================================================
+
+The line address selects the bank (bits [2:0]), the index within the bank
+(bits [9:3]) and the tag stored in the entry (bits [39:10]).
+
+The channel and opcode codes are those of the flit decoder. The table below
+lists them by direction and channel. An opcode that is not listed for its
+channel is a message the state tables do not expect.
+
+===  =====  =============  ===============================================================
+Dir  Chan   Channel        Opcodes
+===  =====  =============  ===============================================================
+1    0      D2H Req        0 RdCurr, 1 RdShared, 2 RdOwn, 3 CleanEvict, 4 DirtyEvict
+1    1      D2H Resp       0 RspIHitI, 1 RspIHitSE, 2 RspSHitSE, 3 RspIFwdM
+1    2      D2H Data       every opcode
+1    3      S2M NDR        0 Cmp, 1 Cmp-S, 2 Cmp-E
+1    4      S2M DRS        0 MemData
+1    5      S2M BISnp      0 BISnpInv, 1 BISnpData
+0    0      H2D Req        0 SnpInv, 1 SnpData, 2 SnpCur
+0    1      H2D Resp       0 GO-I, 1 GO-S, 2 GO-E, 3 GO-M, 4 GO-WritePull
+0    2      H2D Data       every opcode
+0    3      M2S Req        0 MemRdS, 1 MemRdA, 2 MemInv
+0    4      M2S RwD        0 MemWr
+0    5      M2S BIRsp      0 BIRspI, 1 BIRspS
+x    6      reserved       dropped and counted in ``LANE_DROPPED``
+x    7      configuration  lane 0: configuration packet; lanes 1 to 3: dropped and counted
+===  =====  =============  ===============================================================
+
+A configuration packet on lane 0 has channel 7. Opcode 0 writes the register
+whose address is in the tag field with the 40-bit line address field. Opcode 1
+reads that register and returns a read-back record. Any other opcode is
+refused and counted in ``REFUSED``. The direction bit of a configuration
+packet is ignored.
+
+3 Line state
+============
+
+Each tracked line has a host-side state H, a device-side state D and six
+outstanding-transaction flags. H is the state of the line in the host's caches
+as seen on CXL.mem with back-invalidate. D is the state of the line in the
+device's cache as seen on CXL.cache. Both use the encoding I = 0, S = 1,
+E = 2, M = 3.
+
+=====  ==========  ===============================================================
+Flag   Name        Set by, cleared by
+=====  ==========  ===============================================================
+R      dev_req     device read request; cleared by its GO
+V      dev_evict   device eviction; cleared by GO-WritePull or GO-I
+P      host_snp    H2D snoop; cleared by the device's snoop response
+A      host_rd     MemRdS; cleared by MemData or Cmp-S
+O      host_own    MemRdA (host ownership request); cleared by MemData or Cmp-E
+B      bi_snp      BISnp; cleared by BIRsp
+=====  ==========  ===============================================================
+
+3.1 Transition table
+--------------------
+
+The table below gives the next state of a known entry for each message. It
+follows the paired host-side and device-side states and the transition table
+indexed by message and current state pair of *C3: CXL Coherence Controllers
+for Heterogeneous Architectures* (section "Design: Semantic Request
+Translation"), restricted to CXL.cache and to CXL.mem with back-invalidate.
+Fields not named in the result keep their value. When no row's condition
+holds, the transition is illegal.
+
+==============  ==========================  ====================  =====
+Message         Condition                   Result                Class
+==============  ==========================  ====================  =====
+RdCurr          always                      no change             0
+RdShared        D = I, not R, not V         R set                 1
+RdOwn           D in {I,S}, not R, not V    R set                 1
+CleanEvict      D in {S,E}, not R, not V    V set                 3
+DirtyEvict      D = M, not R, not V         V set                 3
+GO-S            R                           R clear, D = S        2
+GO-E            R                           R clear, D = E        2
+GO-M            R                           R clear, D = M        2
+GO-I            R                           R clear, D = I        2
+GO-I            V and not R                 V clear, D = I        4
+GO-WritePull    V                           V clear, D = I        4
+SnpInv          not P                       P set                 5
+SnpData         not P                       P set                 5
+SnpCur          not P                       P set                 5
+RspIHitI        P, D in {I,S,E}             P clear, D = I        6
+RspIHitSE       P, D in {S,E}               P clear, D = I        6
+RspSHitSE       P, D in {S,E}               P clear, D = S        6
+RspIFwdM        P, D = M                    P clear, D = I        6
+D2H, H2D Data   always                      no change             0
+MemRdS          H = I, not A, not O         A set                 7
+MemRdA          H in {I,S}, not A, not O    O set                 7
+MemInv          H in {S,E}, not A, not O    H = I                 9
+MemWr           H in {E,M}, not A, not O    H = I                 9
+MemData         O                           O clear, H = E        8
+MemData         A and not O                 A clear, H = S        8
+Cmp-S           A                           A clear, H = S        8
+Cmp-E           O                           O clear, H = E        8
+Cmp             always                      no change             0
+BISnpInv        not B, not O                B set                 10
+BISnpData       not B, not O                B set                 10
+BISnpInv        not B, O                    B set                 14
+BISnpData       not B, O                    B set                 14
+BIRspI          B                           B clear, H = I        11
+BIRspS          B, H in {S,E,M}             B clear, H = S        11
+==============  ==========================  ====================  =====
+
+Class 14 is a snoop conflict: a back-invalidate snoop that meets an
+outstanding host ownership request. It is legal and changes the state like
+class 10. An illegal transition has class 15, leaves H, D and the flags
+unchanged and sets the unknown bit of the entry.
+
+3.2 Unknown entries
+-------------------
+
+An entry is unknown after the clearing sweep, after allocation on a tag miss,
+when the overflow bit of its index is set (section 5.3), and after an illegal
+transition. No legality check is made on an unknown entry. Eight messages
+determine the state by themselves. Applied to an unknown entry they give the
+result below and clear the unknown bit. Every other message leaves an unknown
+entry's state and flags unchanged and has class 12.
+
+==============  =====================================  =====
+Message         Result (H, D, flags)                   Class
+==============  =====================================  =====
+RdShared        I, I, R only                           1
+RdOwn           I, I, R only                           1
+GO-I            I, I, none                             4
+GO-WritePull    I, I, none                             4
+MemRdS          I, I, A only                           7
+MemRdA          I, I, O only                           7
+MemInv          I, I, none                             9
+MemWr           I, I, none                             9
+==============  =====================================  =====
+
+A replaced line is never flagged falsely in this way: its next messages
+allocate as unknown and are checked from the first determining message on.
+A determining message sets the other side to I. This is exact because a
+line lies either in host memory, where only CXL.cache traffic names it, or
+in device memory, where only CXL.mem traffic names it.
+
+3.3 Classes
+-----------
+
+Every tracked message produces one bank result with a 4-bit class, listed
+below. Condition slots filter on it by their class mask.
+
+=====  ======================================
+Class  Meaning
+=====  ======================================
+0      legal, state unchanged
+1      device request
+2      device grant
+3      device eviction
+4      device eviction done
+5      host snoop
+6      snoop response
+7      host request
+8      host grant
+9      host release
+10     back-invalidate snoop
+11     back-invalidate response
+12     unknown entry, not checked
+13     not produced
+14     snoop conflict
+15     illegal transition
+=====  ======================================
+
+3.4 Entry layout
+----------------
+
+Each bank holds 128 direct-mapped entries of 64 bits, laid out as below.
+
+========  =====  =============================================
+Bits      Width  Field
+========  =====  =============================================
+[63]      1      valid
+[62]      1      unknown
+[61:32]   30     tag, line address [39:10]
+[31:30]   2      host state H
+[29:28]   2      device state D
+[27:22]   6      flags R, V, P, A, O, B (R in bit 27)
+[21:13]   9      last message {direction, channel, opcode}
+[12:0]    13     age, timestamp [28:16] of the last update
+========  =====  =============================================
+
+An update reads the entry of its index. When the entry is invalid or its tag
+differs, the line is allocated: valid, unknown, the new tag, H = D = I, no
+flags, last message and age zero. The transition then applies, and the entry
+is written back with the message as last message and its timestamp bits
+[28:16] as age. The previous last message and age, as read (zero after
+allocation), travel with the bank result into the trigger record.
+
+4 Condition slots and sequencer
+===============================
+
+4.1 Condition slots
+-------------------
+
+There are ``SLOTS`` condition slots (16 in this build). Slot s matches a
+tracked message when all of the following hold:
+
+* the slot is enabled,
+* bit {direction, channel} of its channel select is set,
+* bit opcode of its opcode mask is set,
+* RANGE_LO <= line address <= RANGE_HI, unsigned,
+* bit class of its class mask is set for the message's bank result.
+
+A slot hits in a cycle when at least one bank result reaching the class stage
+in that cycle matches it. Its hit count is the number of such results (0 to
+8). Messages dropped at a full queue and configuration packets produce no
+bank result.
+
+4.2 Sequencer
+-------------
+
+The sequencer runs an eight-state program with two 32-bit counters A and B.
+In each cycle while it runs, the program word of the current state selects an
+event source. The event count n of the cycle is the watched slot's hit count,
+1 for a detected rising edge of the selected ``bp_trig_in`` bit, or 1 for the
+source "every cycle". An event occurs when n >= 1.
+
+* Immediate mode: an event advances the state.
+* Count mode: an event adds n to the selected counter (saturating at
+  2^32 - 1). When the counter then reaches its limit or more, the state
+  advances and that counter is cleared.
+
+An advance moves to the next state of the program word, pulses the trigger
+lines of its mask, writes a trigger record if its record bit is set, and stops
+the sequencer if its stop bit is set. At most one advance happens per cycle.
+
+4.3 Trigger lines
+-----------------
+
+``trig_line[i]`` is high for exactly one cycle for each advance whose mask
+has bit i. For a message sampled at edge T that causes the advance, the line
+is high after edge T + 7 + k, where k (0 to 3) is the number of messages ahead
+of it in its bank queue (section 5.2). All trigger lines are low during reset
+and the clearing sweep.
+
+5 Ordering and contention
+=========================
+
+5.1 Pipeline
+------------
+
+A message sampled at edge T passes the stages below when it meets no queue
+wait. A wait of k cycles in the bank queue adds k to every stage from read on.
+
+=====  ========  ====================================================
+Edge   Stage     Work
+=====  ========  ====================================================
+T      ingress   lane registers
+T+1    match     opcode and range compares, configuration decode
+T+2    queue     match vector reduced with the enables, queue write
+T+3    read      queue head to the bank, SRAM read
+T+4    update    transition, legality, SRAM write
+T+5    class     class masks, per-slot hits and counts
+T+6    sequence  sequencer state and counters
+T+7    trigger   trigger lines, trigger record into the FIFO
+=====  ========  ====================================================
+
+5.2 Bank queues
+---------------
+
+Each of the eight banks has a queue of four messages. At every edge the head
+of a non-empty queue leaves for the read stage, and then the messages of the
+sample written at that edge join the queue in lane order for as long as it
+holds fewer than four. A message that finds its queue full is dropped,
+counted in ``QUEUE_DROPPED``, and sets the overflow bit of its index in its
+bank. Link order is kept per line, since one line always maps to one bank and
+its queue is first in, first out. Messages to different banks have no order
+between them after the queue stage.
+
+With every lane valid in every cycle and no bank receiving more than one
+message per cycle on average over any four cycles, no message is dropped and
+the block takes four messages per cycle.
+
+5.3 Overflow map
+----------------
+
+Each bank keeps one overflow bit per index. A drop at edge E sets the bit at
+edge E. An update at edge U whose index has its bit set treats the entry as
+unknown before the transition (section 3.2) and clears the bit, unless a drop
+at the same edge U sets it again. A bit set at edge U is seen by the next
+update of that index, not by the update at U.
+
+5.4 Two messages to one line
+----------------------------
+
+Two messages to one line in one sample are applied in lane order, the lower
+lane first, in consecutive cycles of their bank. Back-to-back updates of one
+line see each other's result: a message at the update stage always sees the
+entry as written by the previous message of its bank. A read and a write of
+one SRAM address at one edge return the old data inside the bank, and the
+bank forwards the written value, so the order is never visible at the ports.
+
+5.5 Configuration against traffic
+---------------------------------
+
+A configuration packet is decoded at edge T+1 of its sample T.
+
+* Writes to ``SLOT_ENABLE`` take effect at edge T+1, so the enable gates the
+  messages on lanes 1 to 3 of sample T and every later sample.
+* A write to any other slot register is refused and counted unless the slot
+  has been disabled for at least 16 cycles at the decode edge: the enable
+  was written 0 at decode edge W and the write decodes at W + 16 or later.
+  Slots are disabled since reset and may be written at once.
+* ``PROGRAM`` and the counter limits are written only while the sequencer is
+  stopped at the decode edge. Other writes to them are refused and counted.
+* A write to ``SEQ_CTRL`` takes effect in the sequencer update at edge T+6:
+  a start clears both counters and enters state 0, and that update already
+  runs the program; a stop holds the state and counters, and that update no
+  longer runs it. Every bank result that the update at edge T+6 or a later
+  one processes is judged under the new setting. This covers the messages
+  of sample T and later samples, and also messages of earlier samples that
+  waited in a bank queue long enough to reach the sequence stage at T+6 or
+  later.
+* A read samples its register just after edge T+9. Every message of sample T
+  and of earlier samples has passed the sequence stage by then.
+* A write to a read-only or unmapped address, and a configuration opcode
+  other than 0 and 1, is refused and counted.
+
+5.6 Event FIFO
+--------------
+
+The sequencer is the only writer of the event FIFO. In each cycle a trigger
+record is written first. Read-back records wait in a queue of four and are
+written, oldest first, in cycles without a trigger record. The FIFO holds at
+most 64 records, counting the record shown on ``evt_data``. A trigger record
+that finds the FIFO full is dropped and counted in ``RECORD_DROPPED``. A
+read-back record waits while the FIFO is full. A read that finds its queue
+full is dropped and counted in ``RECORD_DROPPED``.
+
+``evt_valid`` and ``evt_data`` follow the valid/ready rule: a record is
+transferred at an edge where both ``evt_valid`` and ``evt_ready`` are high.
+While ``evt_valid`` is high and the record is not taken, ``evt_valid`` stays
+high and ``evt_data`` holds. Records leave in the order they were written.
+A record written into an empty FIFO at edge E is shown from edge E+2 at the
+latest.
+
+6 Record formats
+================
+
+Every record is 128 bits. The trigger record is laid out as below.
+
+==========  =====  ===========================================================
+Bits        Width  Field
+==========  =====  ===========================================================
+[127:124]   4      type, 1
+[123:121]   3      state before the advance
+[120:118]   3      state after the advance
+[117:110]   8      trigger mask of the advance
+[109:106]   4      class of the first matching bank result
+[105:97]    9      previous message {direction, channel, opcode} of that result
+[96:84]     13     previous age of that result
+[83:72]     12     zero
+[71:32]     40     line address of that result
+[31:0]      32     cycle of the advance
+==========  =====  ===========================================================
+
+The first matching bank result is the one of the lowest-numbered bank that
+matched the watched slot in the cycle of the advance. For other sources the
+fields from class to line address are zero. The cycle is E - E0, where E is
+the edge of the advance (the sequence stage) and E0 the edge of the first
+accepted sample after reset.
+
+The read-back record is laid out as below.
+
+==========  =====  =============================================
+Bits        Width  Field
+==========  =====  =============================================
+[127:124]   4      type, 2
+[123:110]   14     register address
+[109:40]    70     zero
+[39:0]      40     register value
+==========  =====  =============================================
+
+7 Configuration registers
+=========================
+
+Registers are 40 bits wide. Unused bits read as zero and are ignored on write.
+Reads of unmapped addresses return zero. Counters saturate at their largest
+value. The register map follows.
+
+========================  ============  ======  ======  ===============================================
+Name                      Address       Access  Reset   Fields
+========================  ============  ======  ======  ===============================================
+``ID``                    0x000         RO      note    [39:32] SLOTS, [31:0] 0xC7E00100
+``STATUS``                0x001         RO      0       [3:1] sequencer state, [0] running
+``SEQ_CTRL``              0x002         RW      0       [0] run: write 1 starts, write 0 stops
+``LIMIT_A``               0x003         RW      0       [31:0] counter A limit
+``LIMIT_B``               0x004         RW      0       [31:0] counter B limit
+``COUNT_A``               0x005         RO      0       [31:0] counter A
+``COUNT_B``               0x006         RO      0       [31:0] counter B
+``REFUSED``               0x008         RO      0       [31:0] refused configuration writes
+``LANE_DROPPED``          0x009         RO      0       [31:0] channel 6 and lanes 1 to 3 channel 7
+``QUEUE_DROPPED``         0x00A         RO      0       [31:0] messages dropped at a full queue
+``RECORD_DROPPED``        0x00B         RO      0       [31:0] trigger records and reads dropped
+``ILLEGAL_COUNT``         0x00C         RO      0       [31:0] bank results of class 15
+``CONFLICT_COUNT``        0x00D         RO      0       [31:0] bank results of class 14
+``PROGRAM0`` .. ``7``     0x010 + s     RW      0       program word of state s
+``SLOT_ENABLE``           0x100 + 8n    RW      0       [0] enable of slot n
+``SLOT_SELECT``           0x101 + 8n    RW      0       [31:16] class mask, [15:0] channel select
+``SLOT_OPMASK``           0x102 + 8n    RW      0       [31:0] opcode mask
+``SLOT_RANGE_LO``         0x103 + 8n    RW      0       [39:0] lowest line address
+``SLOT_RANGE_HI``         0x104 + 8n    RW      0       [39:0] highest line address
+========================  ============  ======  ======  ===============================================
+
+Bit {direction, channel} of the channel select is bit 8 x direction +
+channel. The ``ID`` register reads ``SLOTS`` in its top byte. The program
+word is laid out as below.
+
+=======  =====  ===================================================================
+Bits     Width  Field
+=======  =====  ===================================================================
+[4:0]    5      source: 0 to SLOTS-1 slot hit, 24 to 27 ``bp_trig_in`` 0 to 3, 31 every cycle, others never
+[7:5]    3      next state
+[8]      1      counter: 0 A, 1 B
+[9]      1      mode: 0 immediate, 1 count
+[17:10]  8      trigger mask
+[18]     1      write a trigger record
+[19]     1      stop after the advance
+=======  =====  ===================================================================
+
+8 Clocks and resets
+===================
+
+8.1 Core reset
+--------------
+
+``core_rst_n`` is synchronized by two flops. Let edge 0 be the first rising
+edge of core_clk at which ``core_rst_n`` is high. After it, every bank writes
+all 128 entries invalid and unknown, one per cycle. Samples at edges 0 to 131
+are ignored. The sample at edge 132 is the first one accepted (E0 in
+section 6). While ``core_rst_n`` is low and until edge 132, ``evt_valid`` and
+all trigger lines are low, configuration packets are ignored and every
+register holds its reset value. A core reset empties the event FIFO, the bank
+queues and the read-back queue.
+
+A core reset alone leaves the trigger domain running. It returns the request
+of every output handshake to 0, and ``bp_trig_out`` goes low within three
+trig_clk cycles of the reset reaching the core flops and stays low until the
+core reset ends.
+
+8.2 Trigger reset
+-----------------
+
+``trig_rst_n`` is synchronized by two flops into trig_clk, and by two more
+into core_clk. While it is low ``bp_trig_out`` is low, the handshakes return
+to 0 on both sides, and ``bp_trig_in`` is ignored. A trigger reset alone
+leaves the core domain running: tracking, matching, records and
+``trig_line`` carry on.
+
+8.3 Backplane inputs
+--------------------
+
+``bp_trig_in`` is registered in trig_clk and synchronized into core_clk by two
+flops, and a rising edge there is an event for program sources 24 to 27. A
+level must hold for at least one trig_clk cycle. The edge detect is held off
+for four core_clk cycles after either reset ends, so that a reset of one
+domain alone makes no event. The event reaches the sequence stage between 3
+and 5 core_clk cycles after the first trig_clk edge that samples the new
+level.
+
+8.4 Backplane outputs
+---------------------
+
+``trig_line[i]`` for i = 0 to 3 is carried to ``bp_trig_out[i]`` by a
+four-phase handshake. A trigger line pulse raises the core request if the
+handshake is idle. The trigger side synchronizes it, drives ``bp_trig_out[i]``
+high for exactly two trig_clk cycles on its rising edge and raises its
+acknowledge. The core lowers the request once it sees the acknowledge, and
+the trigger side lowers the acknowledge once it sees the request low. Trigger
+pulses that arrive while the handshake is not idle merge into the pulse under
+way. ``bp_trig_out[i]`` rises within five trig_clk cycles of the trigger line
+pulse, and the handshake is idle again within 60 ns.

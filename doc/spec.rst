@@ -1,0 +1,649 @@
+.. ===========================================================================
+.. spec.rst  Guingamp-CTE specification
+.. ===========================================================================
+
+==========================================
+Guingamp-CTE specification
+==========================================
+
+1 Design
+========
+
+Guingamp-CTE is the coherence trigger engine of a CXL protocol analyzer. One
+instance watches one x16 link at 64 GT/s, and the chip carries two. In every
+core cycle the block takes up to four decoded messages from the flit decoder on
+its west edge and keeps the host-side and device-side state of 1,024 lines. It
+checks each transition against the legality rules of CXL.cache and of CXL.mem
+with back-invalidate, and matches the results against programmable condition
+slots. An eight-state sequencer turns slot hits into pulses on eight trigger
+lines and into event records, which leave through a 128-bit valid/ready stream
+to the capture memory controller on the east edge. Four backplane trigger
+inputs and four outputs run on their own asynchronous clock.
+
+The block is implemented flat in ASAP7 at 850 MHz (period 1.176 ns). Setup is
+closed at the SS corner (0.63 V, 100 C) and hold at SS and FF. The block holds
+about 50,000 standard cells and ten SRAM macros. What is seen at the ports
+(timing, message and record formats, registers, and the outcome wherever two
+requests meet on one line or one resource) is given in *Guingamp-CTE
+interface* and is not repeated here.
+
+The names in the table below are fixed, because the locked limits and the
+testbench use them.
+
+======================  ==============================================================
+Item                    Name
+======================  ==============================================================
+Level, top module       ``cte``
+Sign-off configuration  signoff/cte.toml, which includes signoff/cte.limits.toml
+Clocks                  ``core_clk`` (1.176 ns), ``trig_clk`` (6.4 ns, asynchronous)
+Modes                   ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+Corners                 the kit's SS, TT and FF in the Vt flavours used
+Sizing parameter        ``SLOTS``, condition slots, 16 planned, 12 to 20 allowed
+Throughput figure       bench line ``FIGURE msgs_per_cycle N``, goal ``bench_msgs_per_cycle`` at least 3.98
+======================  ==============================================================
+
+1.1 Operation
+-------------
+
+A message is registered at its lane port and compared in the next cycle
+against the opcode mask and address range of every condition slot. Line
+address bits [2:0] then send it to one of eight bank queues. Each bank reads
+the entry of the line, applies the transition table, checks legality and
+writes the entry back within one cycle. The class of the bank result is
+matched against the class mask of every slot, and the per-slot hits drive the
+sequencer, which pulses the trigger lines and writes trigger records into a
+64-entry event FIFO.
+
+The link is never stalled. The block takes four messages per cycle
+(3.4 G messages/s) while they spread across the banks, and one per bank per
+cycle otherwise. Messages to one line keep their link order, because one line
+always maps to one bank and its queue is first in, first out.
+
+Configuration packets arrive in-band on lane 0 under channel 7. They program
+the condition slots and the sequencer, and a read returns its register as a
+record on the event stream.
+
+2 Units
+=======
+
+The RTL has one module per file. The units are listed below in the order of
+the data flow, with the planned share of standard cells at ``SLOTS`` = 16.
+
+=====================  ====================================================================  ===========
+Module                 Function                                                              Cells
+=====================  ====================================================================  ===========
+``cte_ingress``        lane registers, configuration decode, register file, core reset       4 k
+                       synchronizer and clearing sweep counter
+``cte_cond_match``     per slot and lane, channel select, 32-bit opcode mask and two         16 k
+                       40-bit range compares, reduced to a ``SLOTS``-bit match vector
+``cte_router``         bank select by line address [2:0], eight four-entry queues with       9 k
+                       four write ports each, drop on a full queue
+``cte_bank`` (x8)      read, forward, tag compare, update and write-back of one bank,        1.5 k each
+                       128-bit overflow map
+``cte_transition``     transition table lookup, combinational                                in bank
+``cte_legality``       illegal transitions and snoop conflicts, combinational                in bank
+``cte_class_match``    4-bit class of each bank result against each slot's class mask,       2 k
+                       per-slot hit and hit count
+``cte_sequencer``      eight states, two 32-bit counters, trigger lines, read-back queue     3 k
+                       of four, the only writer of the event FIFO
+``cte_event_fifo``     64 x 128-bit FIFO over two macros, prefetch output register,          1.5 k
+                       valid/ready output
+``cte_trig_domain``    trig_clk registers for ``bp_trig_in`` and ``bp_trig_out``, four       0.3 k
+                       four-phase handshakes
+wrappers               ``cte_sram_128x64``, ``cte_sram_64x64``, ``cte_clock_gate``,
+                       ``cte_sync``, ``cte_reset_sync``
+=====================  ====================================================================  ===========
+
+The shares add up to 47.8 k cells. The condition match grows by about 1,000
+cells per slot and the class match by about 125, so the estimate is 43.3 k
+cells at 12 slots, 50.05 k at 18 and 52.3 k at 20. ``SLOTS`` is chosen by
+trial synthesis as the value whose scan netlist comes nearest 50,000 cells.
+A value other than 16 changes the slot count stated in *Guingamp-CTE
+interface*, section 4.1.
+
+The results of the trial synthesis will be entered in the table below.
+
+================================  ===================  ================
+Figure                            Planned              Measured
+================================  ===================  ================
+``SLOTS``                         16                   to be measured
+Cells of the scan netlist         47.8 k (goal 50 k)   to be measured
+Standard-cell area                7,500 um2            to be measured
+================================  ===================  ================
+
+3 Pipeline
+==========
+
+The pipeline is counted in core_clk edges. Edge 0 samples a message at the
+lane ports, and the stages below apply to a message that meets no queue wait.
+
+====  ========  ======================================================================
+Edge  Stage     Work
+====  ========  ======================================================================
+0     ingress   lane registers
+1     match     opcode and range compares, bank select, configuration decode
+2     queue     match vector reduced with the slot enables, crossbar, queue write
+3     read      queue head to the bank, SRAM read address sampled
+4     update    SRAM data, forward compare, select, tag compare, transition lookup,
+                legality, write data, SRAM write at this edge
+5     class     class masks, per-slot hits and counts
+6     sequence  sequencer state and counters
+7     trigger   trigger lines registered at the port, record written into the FIFO
+====  ========  ======================================================================
+
+A trigger line is registered seven edges after the sample, against the 11
+cycles that the requirements allow without contention. A wait of k cycles in
+a bank queue (k at most 3) moves every stage from read on by k, so even the
+longest wait gives 10 edges. The four spare edges are kept for timing repair
+and are spent only by a change of this specification.
+
+Each queue releases its head at every edge, so a message stays in it for one
+to four cycles. With all four lanes valid and uniform random line addresses,
+each bank receives a binomial number of messages per cycle (four trials at
+1/8). A Markov chain of one four-entry queue under those arrivals gives a drop
+rate of 0.133%, so the block takes 4 x (1 - 0.00133) = 3.995 messages per
+cycle, above the goal of 3.98. This is a queueing estimate, and the sustained
+workload run of the testbench (``workload``) measures it.
+
+4 Memories
+==========
+
+The block uses ten macros of the kit, listed below.
+
+======================  =====  ===================  ===============  ======================================
+Macro                   Count  Size (um)            Area (um2)       Use
+======================  =====  ===================  ===============  ======================================
+``fakeregfile_128x64``  8      8.36 x 33.60         280.9 each       one tracker bank each, 1R1W
+``fakeregfile_64x64``   2      8.36 x 28.00         234.1 each       event FIFO, record bits [63:0] and
+                                                                     [127:64]
+total                   10                          2,715.3
+======================  =====  ===================  ===============  ======================================
+
+Both clock pins of every macro (``rclk`` and ``wclk``) are on core_clk. The
+signal pins lie on the west edge of the macro on M4, and M1 to M4 are blocked
+over it. The wrappers define a read and a write of one address at one edge to
+return the old data.
+
+The kit's views of these macros carry typical timing only and no usable
+simulation model. The project writes the behavioural model of each macro and
+derates its timing by 10% in every corner, so the clock to output time of
+218 ps becomes 240 ps and the setup and hold times of 50 ps become 55 ps.
+Every figure in this document that rests on these views is an estimate and is
+marked (est.).
+
+4.1 Tracker banks
+-----------------
+
+Each bank holds 128 direct-mapped entries. Line address bits [9:3] give the
+index and bits [39:10] the tag. The entry layout is given in *Guingamp-CTE
+interface*, section 3.4, and the transition table in section 3.1 of that
+document. The table follows the paired host-side and device-side states and
+the transition table indexed by message and current state pair of *C3: CXL
+Coherence Controllers for Heterogeneous Architectures* (section "Design:
+Semantic Request Translation"), restricted to CXL.cache and to CXL.mem with
+back-invalidate.
+
+In every cycle each bank reads one entry, checks and updates it, and writes it
+back at the next edge. A message at the update stage whose index equals the
+one written at the previous edge takes the written value by forwarding instead
+of the SRAM data. The write data is the combinational result of the update
+stage, so one level of forwarding covers every back-to-back case.
+
+The unknown bit of an entry is set by the clearing sweep, by allocation on a
+tag miss, by an overflow map bit found set for the index, and by an illegal
+transition. No legality flag is raised while it is set. It is cleared by the
+first message that determines the state by itself, as listed in *Guingamp-CTE
+interface*, section 3.2. A replaced line therefore allocates as unknown and is
+checked again from its first determining message on.
+
+A message that finds its queue full is dropped and sets the bit of its index
+in the bank's 128-bit overflow map. The next update of that index treats the
+entry as unknown and clears the bit, so a long storm on one bank leaves its
+lines unknown only until their next determining message.
+
+After a core reset every bank writes all 128 entries invalid and unknown, one
+per cycle, before the first message is accepted.
+
+4.2 Event FIFO
+--------------
+
+The FIFO holds 64 records of 128 bits in its two macros and shows the oldest
+record in a prefetch output register. The sequencer is its only writer. In
+each cycle a trigger record is written first, and read-back records wait in a
+queue of four for a cycle without one.
+
+``evt_ready`` is the one data input without a port register. It drives the
+load enable of the output register and the FIFO read directly, because a
+registered ready repeats a record when it rises and loses one when it falls.
+The output flops and the FIFO read pointer are therefore placed at the east
+edge.
+
+5 Configuration against traffic
+===============================
+
+Configuration follows link order as far as the pipeline allows. The exact
+effect of each write and read is given in *Guingamp-CTE interface*,
+section 5.5. The design rests on the points below.
+
+* Each slot has an enable, which gates its match bit at the queue stage and
+  takes effect for lanes 1 to 3 of the sample that writes it.
+* The other fields of a slot accept a write only after the slot has been
+  disabled for 16 cycles. A message stays at most 7 cycles between the match
+  edge (T+1) and the class edge (T+5+k, k at most 3), so no message can meet
+  an old range and a new class mask.
+* The sequencer program and the counter limits accept writes only while the
+  sequencer is stopped.
+* A read samples its register just after edge T+9, which is the sequence edge
+  of a message of its own sample that waited three cycles. Every earlier
+  message has then been counted.
+* Every refused write is counted in ``REFUSED``.
+
+6 Clocks
+========
+
+The block has two clocks, listed below.
+
+============  ==========  ======  ===========================================================
+Clock         Frequency   Pin     Logic
+============  ==========  ======  ===========================================================
+``core_clk``  850 MHz     south   everything but the trigger domain, shared with both neighbors
+``trig_clk``  156.25 MHz  south   ``bp_trig_in`` and ``bp_trig_out`` registers, handshake
+                                  acknowledge side, head of chain 7
+============  ==========  ======  ===========================================================
+
+The two clocks are asynchronous in func mode. The crossings are few, and each
+has the scheme given below.
+
+================================  =================================================================
+Crossing                          Scheme
+================================  =================================================================
+``bp_trig_in`` to core_clk        trig_clk register, two-flop synchronizer, rising-edge detect held
+                                  off for four core_clk cycles after either reset ends
+``trig_line[3:0]`` out            four-phase request and acknowledge per line, output pulse of two
+                                  trig_clk cycles on ``bp_trig_out``, triggers during a handshake
+                                  merge into its pulse
+``trig_rst_n`` to core_clk        two-flop synchronizer behind the trig_clk reset synchronizer
+chain 7, trig to core step        lockup latch in shift, timed in func (section 8.2)
+================================  =================================================================
+
+Each crossing gets set_max_delay of one core_clk period (1.176 ns) without
+clock latency, and its hold check is removed. A handshake passes four
+synchronizers in turn, two into trig_clk and two into core_clk, and each takes
+at most three cycles of its receiving clock. A handshake is thus idle again
+after about 2 x 3 x 6.4 + 2 x 3 x 1.176 = 45.5 ns, within the 60 ns that
+*Guingamp-CTE interface*, section 8.4, allows. A second trigger within that
+time merges into the first pulse, because two triggers three core cycles apart
+(3.5 ns) fall inside one trig_clk period and a toggling scheme would lose both.
+
+7 Resets
+========
+
+Each clock domain has its own reset pin, synchronized by a two-flop
+``cte_reset_sync`` in its domain. Every other flop has a synchronous reset or
+none. The reset pins are asynchronous and are bounded by set_max_delay of
+1.176 ns into their synchronizers.
+
+A reset of one domain alone has the effects listed below. The exact edges are
+given in *Guingamp-CTE interface*, section 8.
+
+===========================  ===========================================  ===========================================
+Item                         ``core_rst_n`` alone                         ``trig_rst_n`` alone
+===========================  ===========================================  ===========================================
+Lanes                        ignored during reset and the sweep, first    accepted as usual
+                             sample accepted at edge 132
+Configuration registers      reset values, packets ignored                unchanged
+Bank entries                 swept to invalid and unknown after reset     unchanged
+Queues, FIFO, read queue     emptied                                      unchanged
+``evt_valid``, triggers      low until edge 132                           carry on
+``bp_trig_in``               edge detect held off for four cycles         ignored during reset, edge detect held off
+                             after the reset ends                         for four core_clk cycles after it ends
+``bp_trig_out``              requests cleared, output low within three    low, requests and acknowledges cleared,
+                             trig_clk cycles and until the reset ends     trigger pulses meanwhile not carried
+===========================  ===========================================  ===========================================
+
+No port accepts a transfer while the logic behind it is in reset. The lanes
+are ignored until the sweep has finished. ``evt_valid`` stays low, so
+``evt_ready`` has no effect. ``bp_trig_in`` is ignored while the trigger
+domain is in reset, and its edge detect is held off after either reset so that
+a reset of one domain alone makes no event. ``bp_trig_out`` is low while
+either domain is in reset.
+
+The testbench run ``resets`` applies each reset alone in mid-traffic and makes
+an access in the first cycle after each reset ends.
+
+8 Modes and test
+================
+
+The block has two modes, listed below.
+
+=========  ====================================================================
+Mode       Setting
+=========  ====================================================================
+``func``   ``scan_en`` = 0, core_clk at 1.176 ns, trig_clk at 6.4 ns
+``shift``  ``scan_en`` = 1, both clocks at 10 ns from one source, timed together
+=========  ====================================================================
+
+``scan_en`` is set by case analysis in both modes.
+
+8.1 Scan
+--------
+
+Full scan uses ``SDFHx*`` flops, which have QN only, so the chains invert.
+The flops are swapped in after the floorplan and stitched by location after
+the first global placement. There are eight chains, equal in length within
+one flop. No chain ends on the first stage of a synchronizer. In func mode the
+scan data pins stay timed, because the kit's scan arcs ignore SE.
+
+8.2 Chain 7
+-----------
+
+Chain 7 carries the trig_clk flops, in the order below.
+
+========  ======================  ============
+Position  Element                 Clock
+========  ======================  ============
+1         ``scan_in[7]``          trig_clk
+2         trig_clk flops          trig_clk
+3         ``DLLx1`` lockup latch  trig_clk
+4         core_clk flops          core_clk
+5         ``scan_out[7]``         core_clk
+========  ======================  ============
+
+The trig_clk flops come first so that every scan output is launched by
+core_clk, against which its output budget counts. Were they last, in func
+mode the nearest edges of the two clocks would be 8 ps apart (the greatest
+common divisor of 1,176 ps and 6,400 ps) and setup would fail by about 500 ps.
+The lockup latch is open while trig_clk is low, so it holds the last trig_clk
+bit for half a shift cycle and the core_clk flop behind it has no hold race,
+whatever the skew between the two trees. In func mode the trig to core step
+is still timed, so it gets set_max_delay of 1.176 ns with its reason written
+beside it.
+
+8.3 Clock gates
+---------------
+
+Clock gates are ``ICGx*`` cells behind ``cte_clock_gate``, with SE on
+``scan_en``. They gate the slot and program registers, the queue entries and
+the pipeline stages that hold a valid. No gate has its enable tied high.
+
+8.4 Own test scripts
+--------------------
+
+A scan shift simulation passes a pattern through every chain. A short
+four-state simulation checks that no control output is unknown after reset.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 1.6:1 with its long edges north and south. The
+starting utilization of 52% counts the cell area of the scan netlist and the
+macro area over the core area, which gives the core below.
+
+=====================================  ========================
+Quantity                               Value
+=====================================  ========================
+Standard cells, estimate               7,500 um2
+Macros                                 2,715.3 um2
+Sum                                    10,215.3 um2
+Core at 52%                            19,644.9 um2
+Width x height at 1.6:1                177.3 x 110.8 um
+On the grid (3,278 sites, 411 rows)    177.012 x 110.970 um
+Utilization on the grid                52.0%
+Frozen outline                         to be measured
+=====================================  ========================
+
+The cell area assumes 0.15 um2 per cell on average. The trial synthesis sets
+the figure, and the outline is frozen at RTL freeze. Sites are 0.054 um wide
+and rows 0.27 um high.
+
+9.2 Regions
+-----------
+
+The data flow runs west to east, and the core is divided into three regions
+of full height. Each is sized by cell area so that no local density exceeds
+60% after placement. The table below gives each region with its estimate at
+0.15 um2 per cell.
+
+=======  ============  ==============================================  =======  ==========  =========  =======
+Region   x (um)        Contents                                        Cells    Cells um2   Free um2   Density
+=======  ============  ==============================================  =======  ==========  =========  =======
+west     0 to 52       lane registers, ingress, condition match        20 k     3,000       5,770      52%
+bank     52 to 140     router queues, eight banks and their macros     21 k     3,150       6,898      46%
+east     140 to 177    class match, sequencer, FIFO and its macros,    6.8 k    1,020       3,505      29%
+                       output flops
+=======  ============  ==============================================  =======  ==========  =========  =======
+
+Free area is the region less its macros with their halos. The bank region is
+four columns of 22 um. Each column holds, from the west, 11.64 um of bank
+logic, a halo of 1 um, the 8.36 um macro and a halo of 1 um. One bank's logic
+(1.5 k cells, 225 um2) beside its macro and halo (11.64 x 34.6 um) is at 56%,
+which is the tightest spot of the plan. The band between the two macro rows is
+110.97 - 2 x 33.6 = 43.8 um high and holds the router's queues at about 37%.
+The trigger domain sits at the south edge by its pins.
+
+9.3 Macro placement
+-------------------
+
+The macros are placed as below, each with a halo of 1 um.
+
+=====================  =========================================================  ===========  ============
+Macros                 Position                                                   Orientation  Pins
+=====================  =========================================================  ===========  ============
+4 tracker banks        north row, flush with the north edge, at x = 64.64,        R0           west, M4
+                       86.64, 108.64 and 130.64 um
+4 tracker banks        south row, flush with the south edge, at the same x        R0           west, M4
+2 FIFO macros          east region, one flush with the north edge and one with    R0           west, M4
+                       the south edge
+=====================  =========================================================  ===========  ============
+
+Each bank's logic sits in the channel west of its macro. The queue heads run
+from the band to the banks, and the bank results run east to the class match.
+
+9.4 Pins
+--------
+
+Pins are placed by script in bus order, as below.
+
+======  ==========================================================  =====  =======
+Edge    Ports                                                       Count  Layers
+======  ==========================================================  =====  =======
+west    ``lane0`` to ``lane3`` valid and message, lane 0 northmost  388    M4, M6
+east    ``evt_valid``, ``evt_data``, ``evt_ready``, ``trig_line``   138    M4, M6
+south   ``bp_trig_in``, ``bp_trig_out``, ``core_clk``,              29     M5, M7
+        ``trig_clk``, resets, ``scan_en``, ``scan_in``,
+        ``scan_out``
+======  ==========================================================  =====  =======
+
+The west edge has a mean pitch of 110.97 / 388 = 0.286 um per pin, which is
+more than five M4 tracks. ``core_clk`` enters at the middle of the south edge.
+Pins on M7 keep off the reserved M7 tracks.
+
+9.5 Power grid
+--------------
+
+The power grid uses the layers below.
+
+=========  ==============================================================
+Layers     Use
+=========  ==============================================================
+M1, M2     rails along the rows
+M5         straps, also across the macros' M4 supply pins
+M6, M7     vias only, none on a reserved M7 track
+M8, M9     mesh, the supply of the block
+=========  ==============================================================
+
+The static IR drop is at most 3% of 0.63 V, which is 18.9 mV on each rail.
+The block has no hardened partitions, so the figure is not shared out within
+it. The ten macros are taken at
+1.5 mW each, which is 15 mW or 23.8 mA on each rail at 0.63 V. The cell power
+comes from the activity of the sustained workload run.
+
+9.6 Routing layers
+------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power grid. The
+macros block M1 to M4, so signals cross them on M5 to M7. Every fourth M7
+track is reserved, which over the 177 um width is about 691 of the 2,766
+tracks at 64 nm pitch. Clock nets above the leaf buffers route on M6 and M7.
+
+10 Clock tree
+=============
+
+core_clk enters at the middle of the south edge. A root buffer drives a trunk
+north up the middle of the block on M7, which climbs past the macros because
+they block only M1 to M4. Branches on M6 lead to the leaf buffers of each
+region. Every clock gate sits at one level of the tree and drives at most
+6 fF, followed by a leaf buffer. Ungated leaves get a matched delay, so the
+skew stays under 80 ps. trig_clk has a small tree by the south edge.
+
+The insertion delay of core_clk is budgeted by stage at SS as below.
+
+=====================  ======
+Stage                  ps
+=====================  ======
+trunk and branches     200
+clock gate             45
+leaf buffer            60
+margin                 45
+total                  350
+=====================  ======
+
+Insertion is at most 350 ps and skew at most 80 ps at every corner, to match
+the flit decoder and the capture controller. SLVT clock buffers are the
+fallback, and they count in the SLVT share.
+
+The macro clock pins hang on the register tree and are clocked at least 40 ps
+ahead of the bank flops at FF. That lead covers most of the macros' hold time
+of 55 ps (est.) on the write address, data and enable. Hold buffers on the
+write address and enable cover the rest, and 25 ps of the tracker loop is set
+aside for them.
+
+11 Manufacturability rules
+==========================
+
+The three rules below are generated at build time from the installed kit and
+only tighten it. The project's own check reports all three on the routed
+database, and the block passes with zero violations.
+
+====  ==========================================================================
+Rule  Requirement
+====  ==========================================================================
+1     Clock nets above the leaf buffers route on M6 and M7 only, apart from
+      the vias to their pins.
+2     Every cell with six or more signal pins, and every clock gate, has one
+      site (0.054 um) of padding on each side.
+3     Every fourth M7 track (pitch 64 nm) stays free over the whole block.
+====  ==========================================================================
+
+12 Budgets
+==========
+
+12.1 Tracker loop
+-----------------
+
+The tracker update is the one loop that cannot be pipelined. It runs from the
+macro clock through the read data, the update logic and back to the write
+pins of the same macro, and its budget at SS is given below.
+
+=================================================  ======
+Step                                               ps
+=================================================  ======
+SRAM clock to output, 218 ps plus 10% (est.)       240
+tag and forward compare, select                    150
+transition lookup and legality                     250
+write-data mux and wire to the macro               150
+hold buffers on the macro inputs                   25
+SRAM setup, 50 ps plus 10% (est.)                  55
+setup uncertainty                                  35
+margin for OCV and wire                            271
+period                                             1,176
+=================================================  ======
+
+The logic has 550 ps and the margin is 23% of the period. The two SRAM steps
+rest on typical-only views, so the loop is closed on an estimate until a
+characterized model exists.
+
+12.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the registers. Every input
+is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. The time left
+inside the block is the period less the external delay and the setup
+uncertainty of 35 ps, as below.
+
+============================================  ========  =========  ==================  =========
+Ports                                         Clock     Period ps  External delay ps   Inside ps
+============================================  ========  =========  ==================  =========
+lanes, ``evt_ready``                          core_clk  1,176      470 in              671
+``evt_valid``, ``evt_data``, ``trig_line``    core_clk  1,176      530 out             611
+``scan_in``, ``scan_out`` (func)              core_clk  1,176      470 in, 530 out     671, 611
+``bp_trig_in``, ``bp_trig_out``               trig_clk  6,400      3,200 each way      3,165
+all scan ports (shift)                        both      10,000     3,000 each way      6,965
+============================================  ========  =========  ==================  =========
+
+``scan_in[7]`` is on trig_clk in func mode, where 470 ps leaves 5,895 ps.
+``evt_ready`` reaches the output register's load enable and the FIFO
+macros' read pins within its 671 ps. The macros' setup of 55 ps (est.)
+leaves 616 ps for the port wire and the read select. Every other data input
+has one flop behind it (clocks, resets and ``scan_en`` aside), and every
+output is driven straight from a flop.
+
+12.3 Other budgets
+------------------
+
+The remaining targets and the figures derived from them are given below.
+
+=========================  =====================  ===================================================
+Target                     Limit                  Derived figure
+=========================  =====================  ===================================================
+Latency to trigger line    11 cycles              7 edges, 10 with the longest queue wait
+Throughput                 3.98 msgs per cycle    3.995 at 0.133% drops (queueing estimate)
+Utilization                52% at start           core 177.0 x 111.0 um
+Local density              60%                    56% beside a bank macro, the tightest planned spot
+core_clk insertion         350 ps                 200 + 45 + 60 + 45 ps by stage
+core_clk skew              80 ps                  gates at one level, matched ungated leaves
+Static IR drop             3% per rail            18.9 mV per rail
+SLVT share                 35% of cells           17,500 cells at 50,000
+Crossings, reset pins      1.176 ns               one core_clk period
+Hold uncertainty           8 ps                   at SS and FF
+=========================  =====================  ===================================================
+
+13 Protocol model check
+=======================
+
+The coherence tracking is model-checked before the tracker RTL is written,
+while the other units go ahead. Two models run outside CI, as below.
+
+==========  ==============================================================  ================
+Model       Contents                                                        Result
+==========  ==============================================================  ================
+message     one host, one device and two lines of one bank, with the        to be measured
+            CXL.cache and back-invalidate CXL.mem messages, an unexpected
+            message being an error
+pipeline    one bank cycle by cycle, with its queue, forwarding, overflow   to be measured
+            map, transition table and legality
+==========  ==============================================================  ================
+
+Both check ownership, data, order and deadlock. Their results, what they
+leave out and what their writer had to decide are given in *Guingamp-CTE
+protocol model check*, and will be entered here. Each counterexample becomes
+a testbench case.
+
+14 Verification and sign-off
+============================
+
+The self-checking testbench is written from this specification and
+*Guingamp-CTE interface* by an author other than the RTL's. A SystemVerilog
+reference model predicts every record and trigger line. The testbench has at
+most 12 runs, together under 40 s, and its sustained workload run measures the
+throughput and gives the activity for power. The faults found in the review of
+this plan, and the run that covers each, are kept in *Guingamp-CTE design
+review*.
+
+Sign-off checks the rest, and the project's own scripts cover what it does not
+measure: the three manufacturability rules, utilization, insertion and skew,
+the SLVT share, the floorplan and scan settings, the scan shift simulation and
+the four-state simulation after reset.
