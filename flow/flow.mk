@@ -1,0 +1,58 @@
+# ===========================================================================
+# flow.mk  Synthesis, floorplan and placement targets of cte
+# ===========================================================================
+
+include tools/tools.mk
+
+BUILD_DIR   ?= build/cte
+export BUILD_DIR
+
+RTL_SOURCES := rtl/cte_pkg.sv $(filter-out rtl/cte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC    := constraints/func.sdc
+STAGE_SETUP := flow/setup.tcl
+
+.PHONY: synth floorplan place flow-ci
+
+synth:     $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/pdn.odb
+place:     $(BUILD_DIR)/place.def
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+$(BUILD_DIR)/synth.v: $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	rm -rf $(BUILD_DIR)/stages
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(SYNTHESIS) $(BUILD_DIR) $(FUNC_SDC) $(RTL_SOURCES) > $(BUILD_DIR)/logs/synth.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/synth.log; exit 1)
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+define layout_stage
+$(BUILD_DIR)/$(1).odb: flow/$(1).tcl $(STAGE_SETUP) $(2)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1)
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v $(FUNC_SDC)))
+$(eval $(call layout_stage,pdn,$(BUILD_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD_DIR)/pdn.odb))
+$(eval $(call layout_stage,global_place,$(BUILD_DIR)/scan_swap.odb $(FUNC_SDC)))
+$(eval $(call layout_stage,scan_stitch,$(BUILD_DIR)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD_DIR)/scan_stitch.odb $(FUNC_SDC)))
+
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/detail_place.odb
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+# Through global placement with the chains stitched and legalized, from a
+# clean build folder. Any stage error, unconstrained endpoint, open supply
+# or unmatched constraint fails it.
+flow-ci:
+	rm -rf $(BUILD_DIR)/synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
+	$(CHECK_LOG) $(addprefix $(BUILD_DIR)/logs/,floorplan.log global_place.log detail_place.log)
