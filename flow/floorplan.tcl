@@ -87,11 +87,15 @@ proc macro_list {master_name} {
 }
 
 proc put_macro {inst x top_or_bottom} {
-  global core_top core_bottom site_width
+  global core_top core_bottom site_width halo
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set x [expr {$site_width * round($x / $site_width)}]
   set y [expr {$top_or_bottom eq "north" ? $core_top - $height : $core_bottom}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+
+  # Keep-out halo, written into the DEF with the macro
+  set margin [ord::microns_to_dbu $halo]
+  odb::dbBox_create $inst $margin $margin $margin $margin
   puts [format "macro: %-28s %s  x %7.3f  y %7.3f" [$inst getName] $top_or_bottom $x $y]
 }
 

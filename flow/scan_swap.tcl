@@ -41,3 +41,4 @@ if {$left} { error "scan_swap: $left flops have no scan twin" }
 
 global_connect
 write_db $build/scan_swap.odb
+write_def $build/scan_swap.def
