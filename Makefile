@@ -3,6 +3,8 @@
 # ===========================================================================
 
 include flow/flow.mk
+include tools/checks.mk
+include tools/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -20,7 +22,7 @@ all: place
 # ---------------------------------------------------------------------------
 test: ci
 
-ci: bench flow-ci check-floorplan early
+ci: bench flow-ci equiv check-floorplan scan-sim xprop early
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench

@@ -54,3 +54,4 @@ report_cell_usage                       >> $report
 
 write_db  $build/detail_place.odb
 write_def $build/place.def
+write_verilog $build/place.v

@@ -123,16 +123,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ---------------------------------------------------------------------------
 # Chain ends
 # ---------------------------------------------------------------------------
-# Where a chain would end on a synchronizer's first stage, that flop trades
-# places with the nearest earlier flop that is none.
+# A chain ends on a register with a synchronous reset, so that its scan
+# output is known after reset in functional mode, and never on a
+# synchronizer's first stage. Synthesis names such registers $_SDFF*.
+proc good_end {inst} {
+  expr {[string match {*$_SDFF*} [$inst getName]] && ![first_stage $inst core_clk]}
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set last  [expr {[llength $order] - 1}]
-  if {![first_stage [lindex $order $last] core_clk]} continue
+  if {[good_end [lindex $order $last]]} continue
   for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $order $index] core_clk]} break
+    if {[good_end [lindex $order $index]]} break
   }
-  if {$index < 0} { error "scan_stitch: chain $chain has only synchronizer stages" }
+  if {$index < 0} { error "scan_stitch: chain $chain has no register with a reset to end on" }
   set swap  [lindex $order $index]
   set order [lreplace $order $index $index [lindex $order $last]]
   lset order $last $swap
