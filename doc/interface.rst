@@ -135,10 +135,10 @@ holds, the transition is illegal.
 Message         Condition                   Result                Class
 ==============  ==========================  ====================  =====
 RdCurr          always                      no change             0
-RdShared        D = I, not R, not V         R set                 1
-RdOwn           D in {I,S}, not R, not V    R set                 1
-CleanEvict      D in {S,E}, not R, not V    V set                 3
-DirtyEvict      D = M, not R, not V         V set                 3
+RdShared        not R, not V                R set                 1
+RdOwn           not R, not V                R set                 1
+CleanEvict      D in {I,S,E}, not R, not V  V set                 3
+DirtyEvict      D in {I,E,M}, not R, not V  V set                 3
 GO-S            R                           R clear, D = S        2
 GO-E            R                           R clear, D = E        2
 GO-M            R                           R clear, D = M        2
@@ -151,16 +151,19 @@ SnpCur          not P                       P set                 5
 RspIHitI        P, D in {I,S,E}             P clear, D = I        6
 RspIHitSE       P, D in {S,E}               P clear, D = I        6
 RspSHitSE       P, D in {S,E}               P clear, D = S        6
-RspIFwdM        P, D = M                    P clear, D = I        6
+RspIFwdM        P, D in {E,M}               P clear, D = I        6
 D2H, H2D Data   always                      no change             0
-MemRdS          H = I, not A, not O         A set                 7
-MemRdA          H in {I,S}, not A, not O    O set                 7
+MemRdS          H in {I,S,E}, not A, not O  A set                 7
+MemRdA          H in {I,S,E}, not A, not O  O set                 7
 MemInv          H in {S,E}, not A, not O    H = I                 9
-MemWr           H in {E,M}, not A, not O    H = I                 9
+MemWr           H in {E,M}, not A, not O    H = S                 9
 MemData         O                           O clear, H = E        8
 MemData         A and not O                 A clear, H = S        8
+MemData         not A, not O, H in {S,E}    no change             0
 Cmp-S           A                           A clear, H = S        8
+Cmp-S           not A, not O, H = S         no change             0
 Cmp-E           O                           O clear, H = E        8
+Cmp-E           not A, not O, H = E         no change             0
 Cmp             always                      no change             0
 BISnpInv        not B, not O                B set                 10
 BISnpData       not B, not O                B set                 10
@@ -169,6 +172,14 @@ BISnpData       not B, O                    B set                 14
 BIRspI          B                           B clear, H = I        11
 BIRspS          B, H in {S,E,M}             B clear, H = S        11
 ==============  ==========================  ====================  =====
+
+The device may drop a clean line and may write an E line to M without a
+message, and D2H requests, responses and data have no order between them on
+the link. The host may likewise drop a clean line silently, and a MemWr may
+leave it a shared copy. A read may be answered by MemData together with Cmp-S
+or Cmp-E, in either order, and the second of the pair has class 0. These
+rows were settled by the protocol model check (*Guingamp-CTE protocol model check*,
+section 3).
 
 Class 14 is a snoop conflict: a back-invalidate snoop that meets an
 outstanding host ownership request. It is legal and changes the state like
@@ -195,14 +206,19 @@ GO-WritePull    I, I, none                             4
 MemRdS          I, I, A only                           7
 MemRdA          I, I, O only                           7
 MemInv          I, I, none                             9
-MemWr           I, I, none                             9
+MemWr           S, I, none                             9
 ==============  =====================================  =====
 
-A replaced line is never flagged falsely in this way: its next messages
+A replaced line is not flagged while it stays unknown: its next messages
 allocate as unknown and are checked from the first determining message on.
-A determining message sets the other side to I. This is exact because a
-line lies either in host memory, where only CXL.cache traffic names it, or
-in device memory, where only CXL.mem traffic names it.
+A determining message sets the other side to I, which holds because a line
+lies either in host memory, where only CXL.cache traffic names it, or in
+device memory, where only CXL.mem traffic names it. Within its own side a
+determining message can still guess wrong. When the device still holds a
+replaced line in S and upgrades it with RdOwn, the entry is recovered with
+D = I, and a snoop answered with RspIHitSE before the GO is then flagged
+illegal although the link is legal (*Guingamp-CTE protocol model check*, section
+4.2). This false flag is a known limit of the unknown-bit scheme.
 
 3.3 Classes
 -----------
@@ -262,7 +278,7 @@ allocation), travel with the bank result into the trigger record.
 4.1 Condition slots
 -------------------
 
-There are ``SLOTS`` condition slots (16 in this build). Slot s matches a
+There are ``SLOTS`` condition slots (20 in this build). Slot s matches a
 tracked message when all of the following hold:
 
 * the slot is enabled,
@@ -346,9 +362,14 @@ the block takes four messages per cycle.
 
 Each bank keeps one overflow bit per index. A drop at edge E sets the bit at
 edge E. An update at edge U whose index has its bit set treats the entry as
-unknown before the transition (section 3.2) and clears the bit, unless a drop
-at the same edge U sets it again. A bit set at edge U is seen by the next
-update of that index, not by the update at U.
+unknown before the transition (section 3.2). A bit set at edge U is seen by
+the next update of that index, not by the update at U. The update clears the
+bit only when no message of its index was dropped after it joined its queue
+(including a drop of a higher lane in its own sample) and no drop at edge U
+sets the bit again. A message that was already queued when a later message
+of its line was dropped therefore never clears the bit, and the line stays
+unknown until a message that joined after the last drop reaches the update
+stage.
 
 5.4 Two messages to one line
 ----------------------------
@@ -391,9 +412,13 @@ A configuration packet is decoded at edge T+1 of its sample T.
 
 The sequencer is the only writer of the event FIFO. In each cycle a trigger
 record is written first. Read-back records wait in a queue of four and are
-written, oldest first, in cycles without a trigger record. The FIFO holds at
-most 64 records, counting the record shown on ``evt_data``. A trigger record
-that finds the FIFO full is dropped and counted in ``RECORD_DROPPED``. A
+written, oldest first, in cycles without a trigger record. A read-back
+queue entry freed at an edge likewise makes no room for a read arriving at
+that edge. The FIFO holds at
+most 64 records, counting the record shown on ``evt_data``. Fullness is
+judged on the count before the edge, so a record taken at an edge makes no
+room for a record written at that same edge. A trigger record that finds
+the FIFO full is dropped and counted in ``RECORD_DROPPED``. A
 read-back record waits while the FIFO is full. A read that finds its queue
 full is dropped and counted in ``RECORD_DROPPED``.
 

@@ -101,15 +101,20 @@ trial synthesis as the value whose scan netlist comes nearest 50,000 cells.
 A value other than 16 changes the slot count stated in *Guingamp-CTE
 interface*, section 4.1.
 
-The results of the trial synthesis will be entered in the table below.
+Trial synthesis at SS, with every register kept under its source name, gave
+the figures below. The synthesized count grows by about 990 cells per slot,
+so 20 slots, the largest value allowed, comes nearest 50,000 cells. Function
+was neither added nor removed to reach the figure, and 50,000 cells is out of
+reach within 12 to 20 slots.
 
-================================  ===================  ================
-Figure                            Planned              Measured
-================================  ===================  ================
-``SLOTS``                         16                   to be measured
-Cells of the scan netlist         47.8 k (goal 50 k)   to be measured
-Standard-cell area                7,500 um2            to be measured
-================================  ===================  ================
+================================  ===================  ==================  ==================
+Figure                            Planned              ``SLOTS`` = 16      ``SLOTS`` = 20
+================================  ===================  ==================  ==================
+Synthesized standard cells        47.8 k (goal 50 k)   42,631              46,579
+Standard-cell area (synthesis)    7,500 um2            9,370 um2           10,006 um2
+================================  ===================  ==================  ==================
+
+``SLOTS`` is set to 20.
 
 3 Pipeline
 ==========
@@ -614,23 +619,33 @@ Hold uncertainty           8 ps                   at SS and FF
 13 Protocol model check
 =======================
 
-The coherence tracking is model-checked before the tracker RTL is written,
-while the other units go ahead. Two models run outside CI, as below.
+The coherence tracking was model-checked in Murphi with two models, which run
+outside CI under ``make model``. Their results are summarized below and given
+in full in *Guingamp-CTE protocol model check*.
 
-==========  ==============================================================  ================
+==========  ==============================================================  ==========================
 Model       Contents                                                        Result
-==========  ==============================================================  ================
-message     one host, one device and two lines of one bank, with the        to be measured
-            CXL.cache and back-invalidate CXL.mem messages, an unexpected
-            message being an error
-pipeline    one bank cycle by cycle, with its queue, forwarding, overflow   to be measured
-            map, transition table and legality
-==========  ==============================================================  ================
+==========  ==============================================================  ==========================
+message     one host, one device and two lines, with the CXL.cache and      pass, 2,179,729 states,
+            back-invalidate CXL.mem messages, an unexpected message         114 s, after the table
+            being an error                                                  changes below
+pipeline    one bank cycle by cycle, with its queue, forwarding, overflow   fail on recovery of an
+            map, transition table and unknown bit                           unknown entry; the other
+                                                                            properties pass
+==========  ==============================================================  ==========================
 
-Both check ownership, data, order and deadlock. Their results, what they
-leave out and what their writer had to decide are given in *Guingamp-CTE
-protocol model check*, and will be entered here. Each counterexample becomes
-a testbench case.
+The message model found eight rows of the first transition table that
+flagged legal runs, caused by silent drops, the silent write from E to M, the
+missing order between the D2H channels, a MemWr that keeps a shared copy, and
+reads answered by MemData together with Cmp-S or Cmp-E. The table in
+*Guingamp-CTE interface*, section 3.1, holds the corrected rows. The pipeline
+model showed that the first overflow rule let a message queued before a drop
+clear the overflow bit, and the rule of section 5.3 of that document now
+keeps the bit until a message that joined after the last drop is updated.
+It also showed that a determining message can recover a replaced line with
+a wrong state on its own side. That case is a known limit, stated in
+section 3.2 of that document, and its trace is kept as a directed case. Each
+counterexample is a directed testbench case in tests/cases.
 
 14 Verification and sign-off
 ============================
