@@ -3,6 +3,7 @@
 # ===========================================================================
 
 include flow/flow.mk
+include flow/backend.mk
 include tools/checks.mk
 include tools/equiv.mk
 

@@ -71,6 +71,14 @@ pdngen
 # every crossing, centred on the strap and hence on a free M7 track, at a
 # pitch well above the cut spacing.
 set stack_vias [lmap name {VIA56 VIA67 VIA78} { [[ord::get_db] getTech] findVia $name }]
+
+# The via pads alone on M6 and M7 are under the minimum area of those layers,
+# so each stack gets a short bar on both, along the layer's direction.
+set tech      [[ord::get_db] getTech]
+set m6        [$tech findLayer M6]
+set m7        [$tech findLayer M7]
+set pad_half  [ord::microns_to_dbu 0.036]
+set pad_width [ord::microns_to_dbu 0.016]
 set stack_pitch [ord::microns_to_dbu 0.32]
 set stack_edge  [ord::microns_to_dbu 0.2]
 
@@ -98,6 +106,10 @@ foreach net_name {VDD VSS} {
       if {[$strap yMin] > [$bar yMin] || [$strap yMax] < [$bar yMax]} continue
       for {set y [expr {[$bar yMin] + $stack_edge}]} {$y <= [$bar yMax] - $stack_edge} {incr y $stack_pitch} {
         foreach via $stack_vias { odb::dbSBox_create $stacks $via $x $y STRIPE }
+        odb::dbSBox_create $stacks $m6 [expr {$x - $pad_half}] [expr {$y - $pad_width}] \
+          [expr {$x + $pad_half}] [expr {$y + $pad_width}] STRIPE
+        odb::dbSBox_create $stacks $m7 [expr {$x - $pad_width}] [expr {$y - $pad_half}] \
+          [expr {$x + $pad_width}] [expr {$y + $pad_half}] STRIPE
         incr stack_count
       }
     }

@@ -7,7 +7,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/cte/synth/cte.v"
+synth = "build/cte/synth.v"
 def = "build/cte/final/cte.def"
 gds = "build/cte/final/cte.gds"
 
