@@ -393,7 +393,9 @@ A configuration packet is decoded at edge T+1 of its sample T.
   was written 0 at decode edge W and the write decodes at W + 16 or later.
   Slots are disabled since reset and may be written at once.
 * ``PROGRAM`` and the counter limits are written only while the sequencer is
-  stopped at the decode edge. Other writes to them are refused and counted.
+  stopped in the cycle before the decode edge. Other writes to them are
+  refused and counted. An accepted write takes effect at edge T+2, one edge
+  after its decode, because these registers lie in the sequencer.
 * A write to ``SEQ_CTRL`` takes effect in the sequencer update at edge T+6:
   a start clears both counters and enters state 0, and that update already
   runs the program; a stop holds the state and counters, and that update no
