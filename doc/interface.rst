@@ -500,7 +500,10 @@ Name                      Address       Access  Reset   Fields
 ========================  ============  ======  ======  ===============================================
 
 Bit {direction, channel} of the channel select is bit 8 x direction +
-channel. The ``ID`` register reads ``SLOTS`` in its top byte. The program
+channel. ``SEQ_CTRL`` reads back the last value written, also after a
+program word has stopped the sequencer; ``STATUS`` shows whether it runs. A
+write of 0 to the enable of a slot that is already disabled does not restart
+its 16-cycle count. The ``ID`` register reads ``SLOTS`` in its top byte. The program
 word is laid out as below.
 
 =======  =====  ===================================================================
