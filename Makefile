@@ -10,11 +10,15 @@ include tools/equiv.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/cte.toml
-SIGNOFF_OUT    := build/signoff
+SIGNOFF          := signoff
+SIGNOFF_CONFIG   := signoff/cte.toml
+SIGNOFF_OUT      := build/signoff
+SIGNOFF_RUN      := $(SIGNOFF_OUT)/cte
+SIGNOFF_SPEF_DIR := $(SIGNOFF_RUN)/parasitics
 
-.PHONY: all test ci bench early model check-floorplan
+include flow/handoff.mk
+
+.PHONY: all test ci bench early model check-floorplan signoff
 
 all: place
 
@@ -44,3 +48,35 @@ check-floorplan: $(BUILD_DIR)/place.def
 # ---------------------------------------------------------------------------
 model:
 	$(MAKE) -C model
+
+# ---------------------------------------------------------------------------
+# Sign-off, outside CI
+# ---------------------------------------------------------------------------
+# The routed block as its stamps give it, the sign-off run, then the own
+# checks on that layout. Each own check runs whatever the verdict, and the
+# target fails once all have run if the verdict is FAIL or any check failed.
+# The simulations take the routed netlist, and the clock report only the
+# parasitics of this run.
+SIGNOFF_CHECKS := $(SIGNOFF_OUT)/cte_checks
+ROUTED_NETLIST := $(FINAL_DIR)/cte.v
+OWN_CHECKS     := check-rules clock-report slvt-share scan-sim xprop check-floorplan
+
+signoff: final
+	rm -rf $(SIGNOFF_CHECKS)
+	mkdir -p $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_RUN) 2>&1 \
+	  | tee $(SIGNOFF_CHECKS)/signoff.log; echo $$? > $(SIGNOFF_CHECKS)/signoff.status
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check SPEF_REQUIRED=1 NETLIST=$(ROUTED_NETLIST) \
+	       > $(SIGNOFF_CHECKS)/$$check.log 2>&1; then result=PASS; else result=FAIL; echo $$check >> $(SIGNOFF_CHECKS)/failed.txt; fi; \
+	  figure=$$(grep -E 'PASS|FAIL|MISS' $(SIGNOFF_CHECKS)/$$check.log | tail -1); \
+	  printf '%-16s %-5s %s\n' $$check $$result "$$figure" >> $(SIGNOFF_CHECKS)/summary.txt; \
+	done
+	@status=$$(cat $(SIGNOFF_CHECKS)/signoff.status); \
+	verdict=$$(grep -oE 'SIGNOFF [A-Z]+' $(SIGNOFF_CHECKS)/signoff.log | tail -1); \
+	echo; \
+	echo "Sign-off of cte (logs in $(SIGNOFF_CHECKS))"; \
+	printf '%-16s %s\n' signoff "$${verdict:-no verdict}, exit $$status, $(SIGNOFF_RUN)/report.json"; \
+	cat $(SIGNOFF_CHECKS)/summary.txt; \
+	[ ! -s $(SIGNOFF_CHECKS)/failed.txt ] && [ $$status -eq 0 ]

@@ -67,14 +67,34 @@ doc/layout.png: $(FINAL_DIR)/cte.def flow/layout_image.tcl
 # ---------------------------------------------------------------------------
 # Own checks on the routed layout
 # ---------------------------------------------------------------------------
-# Parasitics for the clock report come from the last sign-off run when it
-# has them, else they are estimated.
-SIGNOFF_SPEF  = $(SIGNOFF_OUT)/full/parasitics
+.PHONY: check-rules clock-report slvt-share
 
-backend-checks: $(FINAL_DIR)/cte.def
+backend-checks: check-rules clock-report slvt-share
+
+check-rules: $(FINAL_DIR)/cte.def
 	mkdir -p $(BUILD_DIR)/reports
 	LAYOUT=$< REPORT=$(BUILD_DIR)/reports/rules.rpt $(LAYOUT) scripts/check_rules.tcl
-	LAYOUT=$< SDC=$(FUNC_SDC) \
-	  $(foreach corner,SS TT FF,SPEF_$(corner)=$(wildcard $(SIGNOFF_SPEF)/$(corner).spef)) \
+
+# Parasitics come from the sign-off run of this layout. A SPEF older than the
+# routed DEF belongs to an earlier layout and is never read. Without one the
+# report estimates the wires, unless SPEF_REQUIRED is set, as make signoff
+# does.
+clock-report: $(FINAL_DIR)/cte.def
+	mkdir -p $(BUILD_DIR)/reports
+	@spefs=""; \
+	for corner in SS TT FF; do \
+	  file=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+	  if [ "$$file" -nt $< ]; then \
+	    spefs="$$spefs SPEF_$$corner=$$file"; \
+	  elif [ -n "$(SPEF_REQUIRED)" ]; then \
+	    echo "clock-report: no $$corner parasitics of this layout in $(SIGNOFF_SPEF_DIR)"; \
+	    echo "clock_report FAIL"; exit 1; \
+	  fi; \
+	done; \
+	echo "clock-report: parasitics$${spefs:- estimated}"; \
+	env LAYOUT=$< SDC=$(FUNC_SDC) $$spefs \
 	  $(LAYOUT) scripts/clock_report.tcl | tee $(BUILD_DIR)/reports/clock_report.rpt
+
+slvt-share: $(FINAL_DIR)/cte.def
+	mkdir -p $(BUILD_DIR)/reports
 	LAYOUT=$< $(LAYOUT) scripts/slvt_share.tcl | tee $(BUILD_DIR)/reports/slvt_share.rpt
