@@ -50,9 +50,10 @@ below.
        flag is raised while it is set, and a message that determines the
        state clears it. The bank clears the overflow bit of every index it
        updates.
-     - Bench run (name to be fixed) with a replacement under an outstanding
-       transaction, a same-bank storm followed by legal traffic, and a first
-       message in mid-transaction. Pipeline model of *Guingamp-CTE protocol
+     - Bench runs ``traffic`` and ``drops`` with a replacement under an
+       outstanding transaction, a same-bank storm followed by legal traffic,
+       and a first message in mid-transaction, and the directed cases of
+       tests/cases. Pipeline model of *Guingamp-CTE protocol
        model check*.
    * - R3
      - The record of a configuration read and a trigger record reach the
@@ -89,9 +90,10 @@ below.
        acknowledge, and ``bp_trig_out`` is low while either domain is in
        reset. The edge detect of ``bp_trig_in`` is held off for four cycles
        after either reset ends.
-     - Bench run ``resets``, each reset alone in mid-traffic with the outputs
-       checked and an access in the first cycle after each reset. Bench run
-       (name to be fixed) with triggers closer than one handshake. Crossing
+     - Bench runs ``core_reset`` and ``trig_reset``, each reset alone in
+       mid-traffic with the outputs checked and an access in the first cycle
+       after each reset. Bench run ``traffic`` with triggers closer than one
+       handshake. Crossing
        check at sign-off.
    * - R6
      - The trig_clk flops at the end of chain 7. ``scan_out[7]`` is launched

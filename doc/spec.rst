@@ -397,12 +397,28 @@ Core at 52%                            19,644.9 um2
 Width x height at 1.6:1                177.3 x 110.8 um
 On the grid (3,278 sites, 411 rows)    177.012 x 110.970 um
 Utilization on the grid                52.0%
-Frozen outline                         to be measured
 =====================================  ========================
 
-The cell area assumes 0.15 um2 per cell on average. The trial synthesis sets
-the figure, and the outline is frozen at RTL freeze. Sites are 0.054 um wide
+The cell area assumes 0.15 um2 per cell on average. The trial synthesis set
+the figure, and the outline was frozen at RTL freeze. Sites are 0.054 um wide
 and rows 0.27 um high.
+
+The RTL was frozen at the commit that brought the tracker rules of the
+protocol model check and ``SLOTS`` = 20 ("Tracker rules from the model check;
+SLOTS = 20"). The synthesized scan netlist then held 8,274 um2 of cells, and
+the floorplan script sized the frozen outline below from it. From then on an
+RTL change needs a reason from a report, a review or a failing test.
+
+=====================================  ========================
+Frozen outline                         Value
+=====================================  ========================
+Scan-netlist cells                     8,274 um2 (47,401 cells)
+Macros                                 2,715.3 um2
+Core                                   183.87 x 115.02 um, 21,149 um2
+Die                                    186.03 x 117.18 um, 21,799 um2
+Core aspect ratio                      1.599:1
+Starting utilization                   52.0%
+=====================================  ========================
 
 9.2 Regions
 -----------

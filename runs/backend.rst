@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. backend.rst  Clock tree to sign-off, runs B1 to B7
+.. ===========================================================================
+
+===========================
+Back-end runs B1 to B7
+===========================
+
+1 B1, first route
+=================
+
+The first pass from the placed database (stock tree, macro clock pins hung
+on the register tree after it) built 1,028 clock buffers with 217 to 240 ps
+of latency at SS and reached detailed routing with +25 ps of setup and
++8.0 ps of hold. Detailed routing did not converge and was stopped with
+6,479 markers: 2,564 minimum-area markers on each of M6 and M7, all on the
+single-cut via stacks from the M5 straps to M8, 735 spacing markers, 313
+shorts and 238 end-of-line keep-outs on M4 at the west pins of banks 0, 2, 4
+and 6. The power grid script now puts a 72 nm bar on M6 and M7 at every
+stack, and M5 is blocked over the macro pin strips so that pins are entered
+along M4.
+
+2 B2 to B5, clean route and the first sign-off faults
+=====================================================
+
+With both fixes the route ended with no marker, and the ECO on extracted
+parasitics found nothing to repair (+34.3 ps setup, +4.9 ps hold). The own
+rule check then found 618 clock-layer violations on 403 non-leaf nets,
+because the router counts a clock gate's clock pin as a register pin. Every
+non-leaf net is now held to M6 and M7 by name, which left none.
+
+The first sign-off run of the timing and layout groups showed four faults,
+each mended in the flow:
+
+====================================================  ==================================================
+Sign-off line                                         Fix
+====================================================  ==================================================
+power and ir stopped: instance and net of one name    new nets are named apart from their cells
+max_slew 0.417 ns on scan_en pins (limit 0.32)        ECO repairs slew with the case analysis lifted
+port_buffers: 11 ports meet logic                     each port gets a buffer of its own
+hold/shift -153 ps on 9 trig_clk to core_clk inputs   trig_clk root delayed to arrive with core_clk
+====================================================  ==================================================
+
+The builder left the 157 clock gates at depths 2, 3 and 4. All are now at
+depth 3, with one buffer ahead of each high gate and behind each low one:
+skew 74 ps at SS against 87 ps with the gates moved alone.
+
+3 B6, whole sign-off at SLOTS = 16
+==================================
+
+The whole run on the B5 layout read +41.8 ps of setup at SS, hold of +33.9,
++21.5 and +9.8 ps at SS, TT and FF, and shift hold of +33.4 ps at SS and
++9.8 ps at FF. Clock insertion was 295.6, 217.1 and 174.1 ps and skew 67.9,
+51.7 and 47.4 ps at SS, TT and FF (own clock report on sign-off's
+parasitics). Slack, lvs, equiv, rtl, parasitics, corners and routing passed.
+It failed structure (the lockup latch and 122 unread lane bits not listed),
+crossings (four groups without a scheme), coverage (87.2% of branches) and
+electrical (13 scan_en pins at 0.328 ns against 0.32 ns). The run ended with
+the session that started it, before drc, power, ir, the bench, gate
+simulation and mutants had finished. The configuration now lists the latch,
+the unread bits and the crossing schemes, and the ECO repairs the scan_en
+slew.
+
+4 B7, SLOTS = 20
+================
+
+The same flow on the 20-slot RTL ended with no global overflow and no
+detailed-route marker. The ECO read +35.1 ps of setup and +2.9 ps of hold
+before repair and +35.2 and +9.1 ps after 911 hold buffers. The own rule
+check found no violation of the three rules, and SLVT cells are 2.4% of
+58,558. Its whole sign-off run is W1 in the table of runs.
