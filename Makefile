@@ -30,7 +30,7 @@ test: ci
 ci: bench flow-ci equiv check-floorplan scan-sim xprop early
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
