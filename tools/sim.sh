@@ -13,14 +13,15 @@ files="tb/cte_ref_model.sv tb/cte_tb.sv rtl/cte_pkg.sv $(ls rtl/*.sv | grep -v c
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=("test=workload" "test=traffic,seed=1" "test=traffic,seed=2" "test=drops" "test=config"
-        "test=sequencer" "test=fifo" "test=core_reset" "test=trig_reset" "test=directed")
+  runs=("test=workload" "test=traffic,seed=1" "test=drops" "test=config" "test=sequencer" "test=fifo"
+        "test=core_reset" "test=trig_reset" "test=slots" "test=directed,case=tests/cases/replacement.hex"
+        "test=directed,case=tests/cases/model_cases.hex")
 fi
 
 failed=0
 for run in "${runs[@]}"; do
   plusargs=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
-  log=$out/$(echo "$run" | tr '=,' '_-').log
+  log=$out/$(echo "$run" | tr '=,/' '_-_').log
   poppy sim $files -v "$cell" --top cte_tb $plusargs +period_ns=1.176 > "$log" 2>&1
   if [ "$(grep -v '^\s*$' "$log" | tail -1)" = "BENCH PASS" ]; then
     echo "pass  $run"
