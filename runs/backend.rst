@@ -69,3 +69,46 @@ detailed-route marker. The ECO read +35.1 ps of setup and +2.9 ps of hold
 before repair and +35.2 and +9.1 ps after 911 hold buffers. The own rule
 check found no violation of the three rules, and SLVT cells are 2.4% of
 58,558. Its whole sign-off run is W1 in the table of runs.
+
+5 W2, whole sign-off at SLOTS = 20
+==================================
+
+The whole run ``signoff run signoff/cte.toml --record`` on the B7 layout
+passed 26 checks and failed two. Its figures are in runs/signoff.csv.
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    FAIL  mutants      1 of 2 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.4996 % (at most 3), 24.5 mV at u_event_fifo.g_half[1].u_sram.u_macro
+            fail drop/VSS: 3.2617 % (at most 3), 22.8 mV at u_event_fifo.g_half[0].u_sram.u_macro
+
+Setup slack at SS is +46.0 ps and hold +9.2 ps at FF in both modes. The
+first whole run on this layout, W1, had failed gate simulation, power and
+drop because the bench judged ``scan_out``, which the routed netlist drives
+from its chains; the bench no longer judges it.
+
+The drop peaks at the two FIFO register files. Each register file is
+counted at about 6.2 mW: 4.7 mW from the kit's typical Liberty at the
+workload's activity, plus the 1.5 mW of the limits file, which the check
+adds to each instance. The specification assumes 1.5 mW per macro. The
+supply reaches each macro through one pair of 0.12 um M5 straps at a
+5.376 um pitch and single-cut stacks to M8.
+
+Nine drawn mutants survived the bench of W2. The bench now checks exact
+hit counts, range bounds on every lane, records from banks 4 to 7, an
+overflow probe over every index of every bank, slot registers over all 20
+slots across a core reset and a start in flight across a reset. Run M1
+(``--only design,bench,mutants``) then caught 29 of 30 and 20 of 20.
+
+6 I1, denser M5 straps (trial, not in the flow)
+===============================================
+
+A copy of the flow with the M5 pitch cut from 21 to 11 groups of four M7
+tracks (5.376 to 2.816 um), which puts about three strap pairs over each
+macro and 5,040 stacks into the grid, routed with no marker and read
++36.2 ps of setup and +9.3 ps of hold after the ECO. Its power and drop
+figures are given in the table of runs. The change stays out of the flow
+until a whole sign-off run has judged it.

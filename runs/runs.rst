@@ -21,7 +21,9 @@ B3     16        sign-off T, L   +41     0      -153    0         0      --     
 B5     16        ECO             +33.2   0      +10.3   0         0      --           port nets kept, names apart
 B6     16        whole sign-off  +41.8   0      +9.8    0         0      8,332 cells  structure and crossing entries, slew ECO
 P2     20        placement       +50.4   0      -7.0    0 (est.)  --     --           SLOTS = 20 taken, see placement.rst
-B7     20        ECO             +35.2   0      +9.1    0         0      57.1%        whole sign-off run W1
+B7     20        ECO             +35.2   0      +9.1    0         0      57.1%        whole sign-off runs W1, W2
+W2     20        whole sign-off  +46.0   0      +9.2    0         0      9,227 cells  IR drop open, bench improved (M1)
+I1     20        ECO (trial)     +36.2   0      +9.3    0         0      --           denser M5 straps, see backend.rst
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -31,4 +33,8 @@ ran it before drc, power, ir, the bench, gate simulation and mutants had
 finished, so its figures are partial. The records are:
 
 * placement.rst: the trial placements P1 and P2.
-* backend.rst: the runs from the clock tree to the whole sign-off, B1 to B7.
+* backend.rst: the runs from the clock tree to the whole sign-off, B1 to B7,
+  W2 and the trial I1.
+
+For W2, "Area" is the sign-off figure of standard-cell area in um2. I1 ran
+in a copy of the flow and is not part of the committed scripts.

@@ -28,6 +28,7 @@ design,bench,mutants` on the improved bench.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk at SS (0.63 V, 100 C) | 850 MHz, setup slack >= 0 | +46.0 ps | sign-off W2 |
+| Placed WNS at SS, before the tree | within 5% of 1.176 ns (>= -60 ps) | +50.4 ps | flow run P2 |
 | Hold, functional and shift | >= 0 at SS, TT, FF | +9.2 ps (FF, both modes) | sign-off W2 |
 | Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | constraints/ |
 | core_clk insertion | <= 350 ps | 304.2 / 223.6 / 179.2 ps (SS / TT / FF) | own clock report on W2's parasitics |
