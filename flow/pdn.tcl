@@ -41,8 +41,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M9 -starts_with POWE
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+# The 2.816 um pitch puts about three strap pairs over each register file;
+# at twice that pitch the drop at the FIFO files read 3.5%.
 add_pdn_stripe -grid core_grid -layer M5 -width $strap_width -spacing $strap_gap \
-  -pitch [expr {21 * $m7_period}] -offset [strap_offset $core_left]
+  -pitch [expr {11 * $m7_period}] -offset [strap_offset $core_left]
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.5
 
