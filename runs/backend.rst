@@ -103,12 +103,53 @@ overflow probe over every index of every bank, slot registers over all 20
 slots across a core reset and a start in flight across a reset. Run M1
 (``--only design,bench,mutants``) then caught 29 of 30 and 20 of 20.
 
-6 I1, denser M5 straps (trial, not in the flow)
+6 I1, denser M5 straps
 ===============================================
 
 A copy of the flow with the M5 pitch cut from 21 to 11 groups of four M7
 tracks (5.376 to 2.816 um), which puts about three strap pairs over each
 macro and 5,040 stacks into the grid, routed with no marker and read
 +36.2 ps of setup and +9.3 ps of hold after the ECO. Its power and drop
-figures are given in the table of runs. The change stays out of the flow
-until a whole sign-off run has judged it.
+and drop checks read 2.27% (15.9 mV) with 79.3 mW of power. The grid
+change went into the flow, and run W3 judged it whole.
+
+7 C1, make signoff from a clean checkout
+========================================
+
+``make signoff`` in a fresh clone of the commit that holds the improved
+bench and the 5.376 um grid rebuilt the block from RTL to GDS and ran the
+whole sign-off and the own checks. Every figure equalled W2's (setup
++45.981 ps, hold +9.152 ps, drop 3.4996%), so the flow repeats exactly at
+its fixed thread counts. The verdict was SIGNOFF OPEN with 27 checks
+passed and ir open on its pending rows, and every own check passed:
+
+    check-rules      PASS  RULES PASS
+    clock-report     PASS  clock_report PASS (limits 350 ps insertion, 80 ps skew)
+    slvt-share       PASS  slvt_share_pct 2.4 (1411 of 58558 cells, limit 35%) PASS
+    scan-sim         PASS  SCAN PASS
+    xprop            PASS  XPROP PASS
+    check-floorplan  PASS  FLOORPLAN PASS
+
+8 W3, whole sign-off with the denser grid
+=========================================
+
+The whole run on the I1 layout, with the bench of M1, ended
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS cte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack at SS is +47.3 ps, hold +8.2 ps at FF, drop 2.27%, and 29 of
+30 and 20 of 20 mutants are caught. The own checks on this layout and its
+parasitics all passed: RULES PASS, clock insertion 303.6 / 222.6 / 177.9 ps
+and skew 65.4 / 50.0 / 41.6 ps at SS / TT / FF, SLVT 2.4%, SCAN PASS, XPROP
+PASS and FLOORPLAN PASS. Its figures are in runs/signoff.csv.
+
+The rule-check report of W3's layout (scripts/check_rules.tcl) reads:
+
+    Rule                                           Checked          Violations
+    Non-leaf clock nets on M6-M7 only              458 nets         0
+    One free site beside padded cells              19277 cells      0
+    Every 4th M7 track free                        726 tracks       0

@@ -24,6 +24,8 @@ P2     20        placement       +50.4   0      -7.0    0 (est.)  --     --     
 B7     20        ECO             +35.2   0      +9.1    0         0      57.1%        whole sign-off runs W1, W2
 W2     20        whole sign-off  +46.0   0      +9.2    0         0      9,227 cells  IR drop open, bench improved (M1)
 I1     20        ECO (trial)     +36.2   0      +9.3    0         0      --           denser M5 straps, see backend.rst
+C1     20        make signoff    +46.0   0      +9.2    0         0      9,227 cells  clean rebuild equals W2; OPEN on ir
+W3     20        whole sign-off  +47.3   0      +8.2    0         0      9,225 cells  SIGNOFF PASS with the denser grid
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -34,7 +36,7 @@ finished, so its figures are partial. The records are:
 
 * placement.rst: the trial placements P1 and P2.
 * backend.rst: the runs from the clock tree to the whole sign-off, B1 to B7,
-  W2 and the trial I1.
+  W2, the grid trial I1, the clean rebuild C1 and the passing run W3.
 
-For W2, "Area" is the sign-off figure of standard-cell area in um2. I1 ran
-in a copy of the flow and is not part of the committed scripts.
+For W2, C1 and W3, "Area" is the sign-off figure of standard-cell area in
+um2. I1 ran in a copy of the flow; its grid is the committed one.
