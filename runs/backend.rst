@@ -55,9 +55,9 @@ The whole run on the B5 layout read +41.8 ps of setup at SS, hold of +33.9,
 parasitics). Slack, lvs, equiv, rtl, parasitics, corners and routing passed.
 It failed structure (the lockup latch and 122 unread lane bits not listed),
 crossings (four groups without a scheme), coverage (87.2% of branches) and
-electrical (13 scan_en pins at 0.328 ns against 0.32 ns). The run ended with
-the session that started it, before drc, power, ir, the bench, gate
-simulation and mutants had finished. The configuration now lists the latch,
+electrical (13 scan_en pins at 0.328 ns against 0.32 ns). The run was stopped
+before drc, power, ir, the bench, gate simulation and mutants had
+finished. The configuration now lists the latch,
 the unread bits and the crossing schemes, and the ECO repairs the scan_en
 slew.
 

@@ -30,9 +30,9 @@ W3     20        whole sign-off  +47.3   0      +8.2    0         0      9,225 c
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
 shown only as read and is repaired after the tree. "Sign-off T, L" is a run
-with the timing and layout groups only. B6 was stopped with the session that
-ran it before drc, power, ir, the bench, gate simulation and mutants had
-finished, so its figures are partial. The records are:
+with the timing and layout groups only. B6 was stopped before drc, power, ir,
+the bench, gate simulation and mutants had finished, so its figures are
+partial. The records are:
 
 * placement.rst: the trial placements P1 and P2.
 * backend.rst: the runs from the clock tree to the whole sign-off, B1 to B7,
