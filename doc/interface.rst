@@ -223,8 +223,9 @@ illegal although the link is legal (*Guingamp-CTE protocol model check*, section
 3.3 Classes
 -----------
 
-Every tracked message produces one bank result with a 4-bit class, listed
-below. Condition slots filter on it by their class mask.
+Every tracked message produces one result with a 4-bit class, listed below.
+Condition slots filter on it by their class mask. A message dropped at a full
+bank queue (section 5.2) is not tracked, and its result has class 13.
 
 =====  ======================================
 Class  Meaning
@@ -242,7 +243,7 @@ Class  Meaning
 10     back-invalidate snoop
 11     back-invalidate response
 12     unknown entry, not checked
-13     not produced
+13     untracked, dropped at a full bank queue
 14     snoop conflict
 15     illegal transition
 =====  ======================================
@@ -285,12 +286,13 @@ tracked message when all of the following hold:
 * bit {direction, channel} of its channel select is set,
 * bit opcode of its opcode mask is set,
 * RANGE_LO <= line address <= RANGE_HI, unsigned,
-* bit class of its class mask is set for the message's bank result.
+* bit class of its class mask is set for the message's result.
 
-A slot hits in a cycle when at least one bank result reaching the class stage
-in that cycle matches it. Its hit count is the number of such results (0 to
-8). Messages dropped at a full queue and configuration packets produce no
-bank result.
+Every message of one sample reaches the class stage at the same edge
+(section 5.1). A slot hits in a cycle when at least one result of that sample
+matches it, and its hit count is the number of such results (0 to 4).
+Configuration packets and messages dropped at the ingress (channel 6, and
+channel 7 on lanes 1 to 3) produce no result.
 
 4.2 Sequencer
 -------------
@@ -315,9 +317,8 @@ the sequencer if its stop bit is set. At most one advance happens per cycle.
 
 ``trig_line[i]`` is high for exactly one cycle for each advance whose mask
 has bit i. For a message sampled at edge T that causes the advance, the line
-is high after edge T + 7 + k, where k (0 to 3) is the number of messages ahead
-of it in its bank queue (section 5.2). All trigger lines are low during reset
-and the clearing sweep.
+is high after edge T+10, whatever its wait in the bank queue. All trigger
+lines are low during reset and the clearing sweep.
 
 5 Ordering and contention
 =========================
@@ -325,21 +326,28 @@ and the clearing sweep.
 5.1 Pipeline
 ------------
 
-A message sampled at edge T passes the stages below when it meets no queue
-wait. A wait of k cycles in the bank queue adds k to every stage from read on.
+A message sampled at edge T passes the stages below. A wait of k cycles (0 to
+3) in the bank queue adds k to the read and update stages. The result then
+waits 3 - k cycles, so that every message of one sample reaches the class
+stage at edge T+8 and the sequence stage at edge T+9, in link order whatever
+its bank.
 
-=====  ========  ====================================================
-Edge   Stage     Work
-=====  ========  ====================================================
-T      ingress   lane registers
-T+1    match     opcode and range compares, configuration decode
-T+2    queue     match vector reduced with the enables, queue write
-T+3    read      queue head to the bank, SRAM read
-T+4    update    transition, legality, SRAM write
-T+5    class     class masks, per-slot hits and counts
-T+6    sequence  sequencer state and counters
-T+7    trigger   trigger lines, trigger record into the FIFO
-=====  ========  ====================================================
+=========  ========  ====================================================
+Edge       Stage     Work
+=========  ========  ====================================================
+T          ingress   lane registers
+T+1        match     opcode and range compares, configuration decode
+T+2        queue     match vector reduced with the enables, queue write
+T+3+k      read      queue head to the bank, SRAM read
+T+4+k      update    transition, legality, SRAM write
+T+7        align     result of each lane taken from its bank
+T+8        class     class masks, per-slot hits and counts
+T+9        sequence  sequencer state and counters
+T+10       trigger   trigger lines, trigger record into the FIFO
+=========  ========  ====================================================
+
+The sequencer therefore sees the messages in link order: every result of
+sample T before any result of sample T+1, and within a sample in lane order.
 
 5.2 Bank queues
 ---------------
@@ -349,9 +357,11 @@ of a non-empty queue leaves for the read stage, and then the messages of the
 sample written at that edge join the queue in lane order for as long as it
 holds fewer than four. A message that finds its queue full is dropped,
 counted in ``QUEUE_DROPPED``, and sets the overflow bit of its index in its
-bank. Link order is kept per line, since one line always maps to one bank and
-its queue is first in, first out. Messages to different banks have no order
-between them after the queue stage.
+bank. Its result has class 13 and still reaches the class stage at edge T+8,
+so a slot can hit on it by channel, opcode and address. Link order is kept per
+line inside the banks, since one line always maps to one bank and its queue
+is first in, first out, and the alignment of section 5.1 restores link order
+across banks before the class stage.
 
 With every lane valid in every cycle and no bank receiving more than one
 message per cycle on average over any four cycles, no message is dropped and
@@ -396,18 +406,35 @@ A configuration packet is decoded at edge T+1 of its sample T.
   stopped in the cycle before the decode edge. Other writes to them are
   refused and counted. An accepted write takes effect at edge T+2, one edge
   after its decode, because these registers lie in the sequencer.
-* A write to ``SEQ_CTRL`` takes effect in the sequencer update at edge T+6:
-  a start clears both counters and enters state 0, and that update already
-  runs the program; a stop holds the state and counters, and that update no
-  longer runs it. Every bank result that the update at edge T+6 or a later
-  one processes is judged under the new setting. This covers the messages
-  of sample T and later samples, and also messages of earlier samples that
-  waited in a bank queue long enough to reach the sequence stage at T+6 or
-  later.
-* A read samples its register just after edge T+9. Every message of sample T
-  and of earlier samples has passed the sequence stage by then.
+* A write to ``SEQ_CTRL`` takes effect in the sequencer update at edge T+9,
+  the sequence stage of its own sample: a start clears both counters and
+  enters state 0, and that update already runs the program; a stop holds the
+  state and counters, and that update no longer runs it. The results of
+  sample T and of every later sample are judged under the new setting, and
+  those of earlier samples under the old one.
 * A write to a read-only or unmapped address, and a configuration opcode
   other than 0 and 1, is refused and counted.
+
+A read returns each register as it stood after every packet and message of
+earlier samples and before any of its own sample or later ones. Each
+register is therefore sampled at the edge given below, from its value before
+that edge.
+
+=====================================================  =====  =============================================
+Registers                                              Edge   Value includes
+=====================================================  =====  =============================================
+``ID``, ``SEQ_CTRL``, ``REFUSED``, ``LANE_DROPPED``,   T+1    writes and ingress drops of earlier samples
+slot registers
+``PROGRAM0`` .. ``7``, ``LIMIT_A``, ``LIMIT_B``        T+2    accepted writes of earlier samples
+``STATUS``, ``COUNT_A``, ``COUNT_B``,                  T+9    sequencer updates of earlier samples
+``QUEUE_DROPPED``, ``ILLEGAL_COUNT``,
+``CONFLICT_COUNT``
+``RECORD_DROPPED``                                     T+10   trigger records and reads of earlier samples
+=====================================================  =====  =============================================
+
+``QUEUE_DROPPED``, ``ILLEGAL_COUNT`` and ``CONFLICT_COUNT`` count a result at
+the sequence stage of its sample. The read's record joins the read-back queue
+at edge T+10 (section 5.6).
 
 5.6 Event FIFO
 --------------
@@ -415,14 +442,22 @@ A configuration packet is decoded at edge T+1 of its sample T.
 The sequencer is the only writer of the event FIFO. In each cycle a trigger
 record is written first. Read-back records wait in a queue of four and are
 written, oldest first, in cycles without a trigger record. A read-back
-queue entry freed at an edge likewise makes no room for a read arriving at
-that edge. The FIFO holds at
-most 64 records, counting the record shown on ``evt_data``. Fullness is
-judged on the count before the edge, so a record taken at an edge makes no
-room for a record written at that same edge. A trigger record that finds
-the FIFO full is dropped and counted in ``RECORD_DROPPED``. A
-read-back record waits while the FIFO is full. A read that finds its queue
-full is dropped and counted in ``RECORD_DROPPED``.
+queue entry freed at an edge makes no room for a read arriving at that edge.
+The FIFO holds at most 64 records, counting the record shown on
+``evt_data``. Fullness is judged on the count before the edge, so a record
+taken at an edge makes no room for a record written at that same edge.
+
+The link is never stalled, so records are lost when the capture controller
+holds ``evt_ready`` low for long. A trigger record that finds the FIFO full
+is dropped and counted in ``RECORD_DROPPED``. A read-back record waits in its
+queue while the FIFO is full, and a read that finds the queue full at edge
+T+10 is dropped and counted in ``RECORD_DROPPED``. A read is outstanding from
+its packet until its record is written into the FIFO, and with at most four
+reads outstanding no read is dropped. Every record carries a gap bit (bit 83).
+It is set in a record written at edge E when a trigger record or a read was
+dropped at an edge after the previous record was written and before E. A
+drop at edge E itself is flagged in the next record, so the capture memory
+can always tell a complete stream from one with losses.
 
 ``evt_valid`` and ``evt_data`` follow the valid/ready rule: a record is
 transferred at an edge where both ``evt_valid`` and ``evt_ready`` are high.
@@ -443,17 +478,20 @@ Bits        Width  Field
 [123:121]   3      state before the advance
 [120:118]   3      state after the advance
 [117:110]   8      trigger mask of the advance
-[109:106]   4      class of the first matching bank result
+[109:106]   4      class of the first matching result
 [105:97]    9      previous message {direction, channel, opcode} of that result
 [96:84]     13     previous age of that result
-[83:72]     12     zero
+[83]        1      gap: records were dropped before this one (section 5.6)
+[82:72]     11     zero
 [71:32]     40     line address of that result
 [31:0]      32     cycle of the advance
 ==========  =====  ===========================================================
 
-The first matching bank result is the one of the lowest-numbered bank that
-matched the watched slot in the cycle of the advance. For other sources the
-fields from class to line address are zero. The cycle is E - E0, where E is
+The first matching result is the one of the lowest lane among the results of
+the sample that matched the watched slot in the cycle of the advance. For a
+message dropped at a full bank queue the class is 13 and the previous message
+and age are zero. For other sources the fields from class to line address are
+zero, apart from the gap bit. The cycle is E - E0, where E is
 the edge of the advance (the sequence stage) and E0 the edge of the first
 accepted sample after reset.
 
@@ -464,7 +502,9 @@ Bits        Width  Field
 ==========  =====  =============================================
 [127:124]   4      type, 2
 [123:110]   14     register address
-[109:40]    70     zero
+[109:84]    26     zero
+[83]        1      gap: records were dropped before this one (section 5.6)
+[82:40]     43     zero
 [39:0]      40     register value
 ==========  =====  =============================================
 
@@ -489,8 +529,8 @@ Name                      Address       Access  Reset   Fields
 ``LANE_DROPPED``          0x009         RO      0       [31:0] channel 6 and lanes 1 to 3 channel 7
 ``QUEUE_DROPPED``         0x00A         RO      0       [31:0] messages dropped at a full queue
 ``RECORD_DROPPED``        0x00B         RO      0       [31:0] trigger records and reads dropped
-``ILLEGAL_COUNT``         0x00C         RO      0       [31:0] bank results of class 15
-``CONFLICT_COUNT``        0x00D         RO      0       [31:0] bank results of class 14
+``ILLEGAL_COUNT``         0x00C         RO      0       [31:0] results of class 15
+``CONFLICT_COUNT``        0x00D         RO      0       [31:0] results of class 14
 ``PROGRAM0`` .. ``7``     0x010 + s     RW      0       program word of state s
 ``SLOT_ENABLE``           0x100 + 8n    RW      0       [0] enable of slot n
 ``SLOT_SELECT``           0x101 + 8n    RW      0       [31:16] class mask, [15:0] channel select
@@ -554,7 +594,13 @@ leaves the core domain running: tracking, matching, records and
 flops, and a rising edge there is an event for program sources 24 to 27. A
 level must hold for at least one trig_clk cycle. The edge detect is held off
 for four core_clk cycles after either reset ends, so that a reset of one
-domain alone makes no event. The event reaches the sequence stage between 3
+domain alone makes no event. The core sees the end of a trigger reset
+through two core_clk flops from the first trig_clk edge that loads
+``bp_trig_in`` after it, the same edge from which the loaded level travels
+through its own two flops. The first level taken after a trigger reset thus
+reaches the edge detect inside the hold-off, and an input that stays high
+through the reset makes no event. The previous-value flop of the edge detect
+follows the input during the hold-off. The event reaches the sequence stage between 3
 and 5 core_clk cycles after the first trig_clk edge that samples the new
 level.
 

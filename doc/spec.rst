@@ -49,10 +49,14 @@ A message is registered at its lane port and compared in the next cycle
 against the opcode mask and address range of every condition slot. Line
 address bits [2:0] then send it to one of eight bank queues. Each bank reads
 the entry of the line, applies the transition table, checks legality and
-writes the entry back within one cycle. The class of the bank result is
+writes the entry back within one cycle. Each bank outcome then waits for the
+queue time that its message did not spend, so the results of one sample reach
+the class match together and in link order. The class of each result is
 matched against the class mask of every slot, and the per-slot hits drive the
 sequencer, which pulses the trigger lines and writes trigger records into a
-64-entry event FIFO.
+64-entry event FIFO. A message dropped at a full queue is not tracked, but it
+still reaches the class match as an untracked result, so opcode and address
+conditions see every message on the link.
 
 The link is never stalled. The block takes four messages per cycle
 (3.4 G messages/s) while they spread across the banks, and one per bank per
@@ -82,7 +86,9 @@ Module                 Function                                                 
                        128-bit overflow map
 ``cte_transition``     transition table lookup, combinational                                in bank
 ``cte_legality``       illegal transitions and snoop conflicts, combinational                in bank
-``cte_class_match``    4-bit class of each bank result against each slot's class mask,       2 k
+``cte_align``          lane delay line from the queue stage and a history of each bank's     --
+                       outcomes, giving each lane its result at edge T+7
+``cte_class_match``    4-bit class of each lane result against each slot's class mask,       2 k
                        per-slot hit and hit count
 ``cte_sequencer``      eight states, two 32-bit counters, trigger lines, read-back queue     3 k
                        of four, the only writer of the event FIFO
@@ -120,27 +126,41 @@ Standard-cell area (synthesis)    7,500 um2            9,370 um2           10,00
 ==========
 
 The pipeline is counted in core_clk edges. Edge 0 samples a message at the
-lane ports, and the stages below apply to a message that meets no queue wait.
+lane ports. A wait of k cycles in a bank queue (k at most 3) moves the read
+and update stages by k.
 
-====  ========  ======================================================================
-Edge  Stage     Work
-====  ========  ======================================================================
-0     ingress   lane registers
-1     match     opcode and range compares, bank select, configuration decode
-2     queue     match vector reduced with the slot enables, crossbar, queue write
-3     read      queue head to the bank, SRAM read address sampled
-4     update    SRAM data, forward compare, select, tag compare, transition lookup,
-                legality, write data, SRAM write at this edge
-5     class     class masks, per-slot hits and counts
-6     sequence  sequencer state and counters
-7     trigger   trigger lines registered at the port, record written into the FIFO
-====  ========  ======================================================================
+=====  ========  ======================================================================
+Edge   Stage     Work
+=====  ========  ======================================================================
+0      ingress   lane registers
+1      match     opcode and range compares, bank select, configuration decode
+2      queue     match vector reduced with the slot enables, crossbar, queue write,
+                 lane delay line loaded with address, match vector, wait and drop
+3+k    read      queue head to the bank, SRAM read address sampled
+4+k    update    SRAM data, forward compare, select, tag compare, transition lookup,
+                 legality, write data, SRAM write at this edge
+7      align     each lane takes its outcome from its bank's history, 3 - k deep
+8      class     class masks, per-slot hits and counts
+9      sequence  sequencer state and counters
+10     trigger   trigger lines registered at the port, record written into the FIFO
+=====  ========  ======================================================================
 
-A trigger line is registered seven edges after the sample, against the 11
-cycles that the requirements allow without contention. A wait of k cycles in
-a bank queue (k at most 3) moves every stage from read on by k, so even the
-longest wait gives 10 edges. The four spare edges are kept for timing repair
-and are spent only by a change of this specification.
+Without the align stage, messages to different banks would reach the
+sequencer out of link order. Four messages of one sample to bank 0 are read
+at edges 3 to 6, so the last of them would pass a message of the next sample
+to an idle bank, and a program waiting for A and then B would miss the
+trigger or fire on B before A. The align stage holds every result until the
+longest possible queue wait is over, so the sequencer sees each sample whole,
+at edge 9, in lane order. A trigger line is registered ten edges after the
+sample, against the 11 cycles that the requirements allow, whatever the
+queue wait. The one spare edge is kept for timing repair and is spent only
+by a change of this specification.
+
+The align stage costs a lane delay line of six stages (address, match vector,
+wait and drop of four lanes) and three outcomes of history per bank (class,
+previous message and age). The match vectors and result addresses no longer
+travel through the queues and banks, and the class match works on four lane
+results instead of eight bank results, which pays for part of it.
 
 Each queue releases its head at every edge, so a message stays in it for one
 to four cycles. With all four lanes valid and uniform random line addresses,
@@ -233,14 +253,19 @@ section 5.5. The design rests on the points below.
 * Each slot has an enable, which gates its match bit at the queue stage and
   takes effect for lanes 1 to 3 of the sample that writes it.
 * The other fields of a slot accept a write only after the slot has been
-  disabled for 16 cycles. A message stays at most 7 cycles between the match
-  edge (T+1) and the class edge (T+5+k, k at most 3), so no message can meet
-  an old range and a new class mask.
+  disabled for 16 cycles. A message stays exactly 7 cycles between the match
+  edge (T+1) and the class edge (T+8), so no message can meet an old range
+  and a new class mask.
 * The sequencer program and the counter limits accept writes only while the
   sequencer is stopped.
-* A read samples its register just after edge T+9, which is the sequence edge
-  of a message of its own sample that waited three cycles. Every earlier
-  message has then been counted.
+* A start or stop applies at the sequence edge of its own sample (T+9), so
+  every result of that sample and later ones is judged under the new setting.
+* A read returns its register as it stood between the earlier samples and
+  its own. Configuration registers are sampled at the decode edge (program
+  words and limits one edge later, when the writes of earlier samples have
+  landed) and the value travels with the read. Sequencer state and the
+  result counters are sampled at the sequence edge of the read's sample,
+  before that sample is counted.
 * Every refused write is counted in ``REFUSED``.
 
 6 Clocks
@@ -620,7 +645,7 @@ The remaining targets and the figures derived from them are given below.
 =========================  =====================  ===================================================
 Target                     Limit                  Derived figure
 =========================  =====================  ===================================================
-Latency to trigger line    11 cycles              7 edges, 10 with the longest queue wait
+Latency to trigger line    11 cycles              10 edges for every message
 Throughput                 3.98 msgs per cycle    3.995 at 0.133% drops (queueing estimate)
 Utilization                52% at start           core 177.0 x 111.0 um
 Local density              60%                    56% beside a bank macro, the tightest planned spot
