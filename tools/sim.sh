@@ -15,7 +15,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("test=workload" "test=traffic,seed=1" "test=drops" "test=config" "test=sequencer" "test=fifo"
         "test=core_reset" "test=trig_reset" "test=slots" "test=directed,case=tests/cases/replacement.hex"
-        "test=directed,case=tests/cases/model_cases.hex")
+        "test=directed,case=tests/cases/model_cases.hex" "test=directed,case=tests/cases/queue_cases.hex")
 fi
 
 failed=0
