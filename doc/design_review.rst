@@ -140,3 +140,97 @@ below.
        address and enable, and 25 ps of the tracker loop is set aside for
        them.
      - Hold at FF at sign-off. Worst-path report of the tracker loop at SS.
+
+2 Second review
+===============
+
+A second review of the plan, again on the requirements and the plan alone,
+worked six more cases through it. Every one of them held for the plan as
+written. The first and the fourth were already handled by the design, the
+first through the overflow rule that the protocol model check had forced and
+the fourth through the way the trigger reset reaches the core. The other
+four were faults of the design as built and were fixed in the RTL, the
+reference model and *Guingamp-CTE interface* (sections 3.3, 4, 5 and 6).
+Each case now has a check of its own, listed below with the run that holds
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R10
+     - A bank queue is full and holds M1 and then M2, a completed eviction,
+       for line X. M3, a request for X, is dropped and marks the index.
+       Under the plan's rule M1 consumes the mark, M2 determines the state,
+       and the response to M3 is flagged illegal on a legal link.
+     - high
+     - Already handled. A message may clear the mark only if no message of
+       its index was dropped after it joined its queue, so the line stays
+       untracked until the first message that joined after the drop.
+     - Run 12 (``queue_cases.hex``, case ``queue_overflow_older_queued``),
+       which checks the class of every message and ``ILLEGAL_COUNT`` = 0.
+   * - R11
+     - All four lanes of one sample go to bank 0 with A on lane 3, and B
+       arrives in the next sample for the idle bank 1. B reaches the
+       sequencer two edges before A, so a program waiting for A and then B
+       misses its trigger, and B then A fires falsely.
+     - high
+     - Align stage: each bank outcome waits for the queue time its message
+       did not spend, so every sample reaches the class stage whole at T+8
+       and the sequencer in link order at T+9. Trigger lines rise at T+10
+       for every message, within the 11 allowed.
+     - Run ``sequencer``, check ``cross_bank_order`` in both orders. Every
+       run compares each trigger line and record with the reference model.
+   * - R12
+     - A slot looks for a rare opcode in an address range with every class
+       accepted. The matching message finds its bank queue full and is
+       dropped, its match vector with it, so the slot never hits.
+     - high
+     - A dropped message keeps its result as class 13 (untracked). Its
+       match vector and address travel in the lane delay line of the align
+       stage, and it counts in ``QUEUE_DROPPED`` at its sequence stage.
+     - Run ``drops``, check ``dropped_match`` (one record of class 13 with
+       the dropped line's address).
+   * - R13
+     - ``bp_trig_in`` stays high while ``trig_rst_n`` is pulsed. The input
+       register clears, takes the high level again at the first trig_clk
+       edge after the reset, and its rise reaches the core after the plan's
+       four-cycle hold-off has ended, which makes a trigger edge from
+       nothing.
+     - medium
+     - Already handled. The core sees the end of a trigger reset through a
+       synchronizer from the same trig_clk edge that first loads the input,
+       so the rise always falls inside the hold-off, and the previous-value
+       flop follows the input meanwhile. Stated in the interface, section
+       8.3.
+     - Run ``trig_reset``, check ``held_through_reset``, beside the
+       existing check with the input low.
+   * - R14
+     - ``evt_ready`` is held low for 100 cycles while every cycle writes a
+       trigger record. The plan names no rule for a full FIFO, so records
+       are lost and the capture memory receives a stream that looks
+       complete. A fifth read in that time is lost without trace.
+     - medium
+     - A trigger record that finds the FIFO full is dropped and counted.
+       Read-back records wait, a read that finds its queue of four full is
+       dropped and counted, and at most four reads may be outstanding.
+       Every record carries a gap bit (bit 83), set after any drop.
+     - Run ``fifo``, checks ``stall_with_reads`` (105-cycle stall with five
+       reads) and ``read_queue_edge``.
+   * - R15
+     - A read of a slot enable on lane 0 at edge 0 is followed by a write
+       of 0 at edge 1. The write lands at edge 2, and the read, sampled at
+       the sequence stage, returns 0 instead of the 1 that link order
+       requires.
+     - medium
+     - Configuration registers are sampled at the decode edge (program
+       words and limits one edge later, once earlier writes have landed)
+       and the value travels with the read. Sequencer state and result
+       counters are sampled at the read's own sequence edge.
+     - Run ``config``, check ``read_then_write`` (slot enable, program
+       word, ``COUNT_A`` and ``STATUS``).

@@ -340,8 +340,8 @@ T+1        match     opcode and range compares, configuration decode
 T+2        queue     match vector reduced with the enables, queue write
 T+3+k      read      queue head to the bank, SRAM read
 T+4+k      update    transition, legality, SRAM write
-T+7        align     result of each lane taken from its bank
-T+8        class     class masks, per-slot hits and counts
+T+8        class     each lane's outcome taken from its bank, class masks,
+                     per-slot hits and counts
 T+9        sequence  sequencer state and counters
 T+10       trigger   trigger lines, trigger record into the FIFO
 =========  ========  ====================================================
@@ -432,8 +432,9 @@ slot registers
 ``RECORD_DROPPED``                                     T+10   trigger records and reads of earlier samples
 =====================================================  =====  =============================================
 
-``QUEUE_DROPPED``, ``ILLEGAL_COUNT`` and ``CONFLICT_COUNT`` count a result at
-the sequence stage of its sample. The read's record joins the read-back queue
+``REFUSED`` and ``LANE_DROPPED`` count at the decode edge of their sample,
+and ``QUEUE_DROPPED``, ``ILLEGAL_COUNT`` and ``CONFLICT_COUNT`` count a result
+at the sequence stage of its sample. The read's record joins the read-back queue
 at edge T+10 (section 5.6).
 
 5.6 Event FIFO
@@ -571,7 +572,8 @@ are ignored. The sample at edge 132 is the first one accepted (E0 in
 section 6). While ``core_rst_n`` is low and until edge 132, ``evt_valid`` and
 all trigger lines are low, configuration packets are ignored and every
 register holds its reset value. A core reset empties the event FIFO, the bank
-queues and the read-back queue.
+queues, the results in flight and the read-back queue, and clears a pending
+gap bit.
 
 A core reset alone leaves the trigger domain running. It returns the request
 of every output handshake to 0, and ``bp_trig_out`` goes low within three

@@ -139,8 +139,9 @@ Edge   Stage     Work
 3+k    read      queue head to the bank, SRAM read address sampled
 4+k    update    SRAM data, forward compare, select, tag compare, transition lookup,
                  legality, write data, SRAM write at this edge
-7      align     each lane takes its outcome from its bank's history, 3 - k deep
-8      class     class masks, per-slot hits and counts
+7      align     lane delay line ends, bank outcomes held for up to three edges
+8      class     each lane's outcome taken from its bank's history, 3 - k deep,
+                 class masks, per-slot hits and counts
 9      sequence  sequencer state and counters
 10     trigger   trigger lines registered at the port, record written into the FIFO
 =====  ========  ======================================================================
@@ -428,20 +429,27 @@ The cell area assumes 0.15 um2 per cell on average. The trial synthesis set
 the figure, and the outline was frozen at RTL freeze. Sites are 0.054 um wide
 and rows 0.27 um high.
 
-The RTL was frozen at the commit that brought the tracker rules of the
+The RTL was first frozen at the commit that brought the tracker rules of the
 protocol model check and ``SLOTS`` = 20 ("Tracker rules from the model check;
-SLOTS = 20"). The synthesized scan netlist then held 8,274 um2 of cells, and
-the floorplan script sized the frozen outline below from it. From then on an
-RTL change needs a reason from a report, a review or a failing test.
+SLOTS = 20"), with a scan netlist of 8,274 um2 (47,401 cells) and a core of
+183.87 x 115.02 um. The second review of the plan (*Guingamp-CTE design
+review*, section 2) changed the architecture: results are aligned to their
+samples, and reads carry their values. The RTL was frozen again at the commit
+that brought that change ("Results aligned to their samples, untracked class,
+link-ordered reads, gap bit"). Its scan netlist holds 241 um2 more, which
+would raise the starting utilization of the first outline to 53.1%, so the
+floorplan script sized the outline again at 52%. It grew by 2.0 um in width
+and 1.08 um in height, and is frozen as below. From then on an RTL change
+needs a reason from a report, a review or a failing test.
 
 =====================================  ========================
 Frozen outline                         Value
 =====================================  ========================
-Scan-netlist cells                     8,274 um2 (47,401 cells)
+Scan-netlist cells                     8,515 um2 (47,904 cells)
 Macros                                 2,715.3 um2
-Core                                   183.87 x 115.02 um, 21,149 um2
-Die                                    186.03 x 117.18 um, 21,799 um2
-Core aspect ratio                      1.599:1
+Core                                   185.87 x 116.10 um, 21,579 um2
+Die                                    188.03 x 118.26 um, 22,237 um2
+Core aspect ratio                      1.601:1
 Starting utilization                   52.0%
 =====================================  ========================
 
