@@ -125,9 +125,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ---------------------------------------------------------------------------
 # A chain ends on a register with a synchronous reset, so that its scan
 # output is known after reset in functional mode, and never on a
-# synchronizer's first stage. Synthesis names such registers $_SDFF*.
+# synchronizer's first stage. Synthesis names such registers $_SDFF*. The
+# register must also take the clock straight from the tree: a gated one
+# whose gate stays shut during reset keeps its unknown start value.
+proc ungated {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver eq ""} { return 0 }
+  lassign $driver kind what
+  if {$kind eq "port"} { return 1 }
+  expr {![string match ICG* [[$what getMaster] getName]]}
+}
+
 proc good_end {inst} {
-  expr {[string match {*$_SDFF*} [$inst getName]] && ![first_stage $inst core_clk]}
+  expr {[string match {*$_SDFF*} [$inst getName]] && [ungated $inst] && ![first_stage $inst core_clk]}
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
