@@ -118,7 +118,9 @@ below.
        Ungated leaves get a matched delay. SLVT clock buffers are the
        fallback and count in the SLVT share.
      - Own insertion and skew check at every corner after the clock tree.
-       Own SLVT share check.
+       Own SLVT share check. In the layout the tree builder balances the
+       branch behind each gate instead of one gate level (specification,
+       section 10).
    * - R8
      - Four bank columns of 20 um need 80 um, but the middle third of the
        outline is about 58 um wide. The west third held 29 k cells at about

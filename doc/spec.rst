@@ -448,7 +448,7 @@ Frozen outline                         Value
 Scan-netlist cells                     8,515 um2 (47,904 cells)
 Macros                                 2,715.3 um2
 Core                                   185.87 x 116.10 um, 21,579 um2
-Die                                    188.03 x 118.26 um, 22,237 um2
+Die                                    188.03 x 118.26 um, 22,236 um2
 Core aspect ratio                      1.601:1
 Starting utilization                   52.0%
 =====================================  ========================
@@ -458,8 +458,8 @@ Starting utilization                   52.0%
 
 The data flow runs west to east, and the core is divided into three regions
 of full height. Each is sized by cell area so that no local density exceeds
-60% after placement. The table below gives each region with its estimate at
-0.15 um2 per cell.
+60% after placement. The table below gives each region as planned, with its
+estimate at 0.15 um2 per cell.
 
 =======  ============  ==============================================  =======  ==========  =========  =======
 Region   x (um)        Contents                                        Cells    Cells um2   Free um2   Density
@@ -478,19 +478,26 @@ which is the tightest spot of the plan. The band between the two macro rows is
 110.97 - 2 x 33.6 = 43.8 um high and holds the router's queues at about 37%.
 The trigger domain sits at the south edge by its pins.
 
+On the frozen outline the floorplan script keeps the bank region at 88.0 um
+and shares the rest of the core width between the west and east regions in
+the planned ratio of 52 to 37. The regions are then 57.2, 88.0 and 40.7 um
+wide, and the bank region runs from x = 58.26 to 146.26 um, counted from
+the west edge of the die.
+
 9.3 Macro placement
 -------------------
 
-The macros are placed as below, each with a halo of 1 um.
+The macros are placed as below, each with a halo of 1 um. Each x is the
+macro's west edge in um from the lower left corner of the die.
 
 =====================  =========================================================  ===========  ============
 Macros                 Position                                                   Orientation  Pins
 =====================  =========================================================  ===========  ============
-4 tracker banks        north row, flush with the north edge, at x = 64.64,        R0           west, M4
-                       86.64, 108.64 and 130.64 um
+4 tracker banks        north row, flush with the north edge, at x = 70.902,       R0           west, M4
+                       92.880, 114.912 and 136.890
 4 tracker banks        south row, flush with the south edge, at the same x        R0           west, M4
-2 FIFO macros          east region, one flush with the north edge and one with    R0           west, M4
-                       the south edge
+2 FIFO macros          east region at x = 157.032, one flush with the north       R0           west, M4
+                       edge and one with the south edge
 =====================  =========================================================  ===========  ============
 
 Each bank's logic sits in the channel west of its macro. The queue heads run
@@ -511,9 +518,10 @@ south   ``bp_trig_in``, ``bp_trig_out``, ``core_clk``,              29     M5, M
         ``scan_out``
 ======  ==========================================================  =====  =======
 
-The west edge has a mean pitch of 110.97 / 388 = 0.286 um per pin, which is
-more than five M4 tracks. ``core_clk`` enters at the middle of the south edge.
-Pins on M7 keep off the reserved M7 tracks.
+The west edge pins run from y = 116.172 to 2.064 um, a mean pitch of
+114.108 / 387 = 0.295 um per pin, which is more than six M4 tracks.
+``core_clk`` enters at the middle of the south edge. Pins on M7 keep off the
+reserved M7 tracks.
 
 9.5 Power grid
 --------------
@@ -549,9 +557,18 @@ tracks at 64 nm pitch. Clock nets above the leaf buffers route on M6 and M7.
 core_clk enters at the middle of the south edge. A root buffer drives a trunk
 north up the middle of the block on M7, which climbs past the macros because
 they block only M1 to M4. Branches on M6 lead to the leaf buffers of each
-region. Every clock gate sits at one level of the tree and drives at most
-6 fF, followed by a leaf buffer. Ungated leaves get a matched delay, so the
-skew stays under 80 ps. trig_clk has a small tree by the south edge.
+region. Every clock gate drives a light load, followed by a leaf buffer, so
+no gate drives more than about 64 registers. trig_clk has a small tree by the
+south edge.
+
+The plan put every clock gate at one level of the tree, with a matched delay
+on the ungated leaves. In the layout the tree builder balances the branch
+behind each gate against the rest of the tree instead, and it puts a gate
+with a larger branch one or two levels higher. The gates therefore sit at
+depths 2 to 4. Bringing them all to the most common depth put a buffer ahead
+of every higher gate, which delayed exactly the registers with the longest
+branches and gave 82 ps of skew at SS (run W4), so the builder's depths are
+kept.
 
 The insertion delay of core_clk is budgeted by stage at SS as below.
 
@@ -658,7 +675,7 @@ Throughput                 3.98 msgs per cycle    3.995 at 0.133% drops (queuein
 Utilization                52% at start           core 177.0 x 111.0 um
 Local density              60%                    56% beside a bank macro, the tightest planned spot
 core_clk insertion         350 ps                 200 + 45 + 60 + 45 ps by stage
-core_clk skew              80 ps                  gates at one level, matched ungated leaves
+core_clk skew              80 ps                  branches behind gates balanced by the tree builder
 Static IR drop             3% per rail            18.9 mV per rail
 SLVT share                 35% of cells           17,500 cells at 50,000
 Crossings, reset pins      1.176 ns               one core_clk period

@@ -109,7 +109,7 @@ proc centre {box} {
 }
 
 # ---------------------------------------------------------------------------
-# Clock gates at one level
+# Clock gates by depth
 # ---------------------------------------------------------------------------
 # Clock pins of the gates by their depth, counted in repeaters from the port
 proc gates_by_depth {block} {
@@ -131,64 +131,14 @@ proc gates_by_depth {block} {
   return [lsort -integer -stride 2 -index 0 $depths]
 }
 
-# A new repeater at an instance pin: ahead of an input, or behind an output.
-# New nets never share a name with a cell, which netlist readers refuse.
-proc add_repeater {iterm master name} {
-  global block
-  set inst   [$iterm getInst]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  set old [$iterm getNet]
-  $iterm disconnect
-  if {[$iterm isOutputSignal]} {
-    $iterm connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $old
-  } else {
-    [$buffer findITerm A] connect $old
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-  }
-  $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# The builder leaves a few gates a level above or below the rest. Each moves
-# to the level that most gates share. A gate that sits too high gets new
-# buffers ahead of it. One that sits too low moves up onto the net that
-# feeds its driver and gets as many buffers behind it, so that its registers
-# keep their arrival.
-set gates [gates_by_depth $block]
-set level 0
-set most 0
-dict for {depth iterms} $gates {
-  if {[llength $iterms] > $most} {
-    set level $depth
-    set most [llength $iterms]
-  }
-}
-
-set gate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set added 0
-dict for {depth iterms} $gates {
-  foreach iterm $iterms {
-    set gate [$iterm getInst]
-    for {set step $depth} {$step < $level} {incr step} {
-      add_repeater $iterm $gate_buffer "clock_gate_level_$added"
-      incr added
-    }
-    for {set step $depth} {$step > $level} {incr step -1} {
-      set feed [[[[driver_iterm [$iterm getNet]] getInst] findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $feed
-      add_repeater [$gate findITerm GCLK] $gate_buffer "clock_gate_level_$added"
-      incr added
-    }
-  }
-}
-puts "cts: every clock gate at depth $level, $added buffers added"
+# The builder balances the branch behind each gate against the rest of the
+# tree, so a gate with a larger branch sits higher up. The gates stay at the
+# depths it gives them: a buffer put ahead of a high gate to bring every gate
+# to one depth delays that gate's registers by a stage, which took the skew
+# to 82 ps at SS (run W4).
+set census {}
+dict for {depth iterms} [gates_by_depth $block] { lappend census "$depth:[llength $iterms]" }
+puts "cts: clock gates by depth [join $census {, }]"
 
 # ---------------------------------------------------------------------------
 # Macro clocks on the register tree

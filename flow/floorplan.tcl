@@ -35,13 +35,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The outline was sized this way at RTL freeze and is now held at the frozen
+# figures, so that a later netlist changes the utilization, not the outline.
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set sized_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set sized_rows  [expr {round($core_area / $sized_width / $row_height)}]
+set core_sites  3442
+set core_rows   430
+set core_width  [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.2f%% on the frozen outline, which 52%% would size as %.2f x %.2f um" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $sized_width [expr {$sized_rows * $row_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
