@@ -91,6 +91,17 @@ proc clock_arrival {pin_name scene {clock core_clk}} {
   return ""
 }
 
+proc latest_arrival {pins {scene ff} {clock core_clk}} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $scene $clock]
+    if {$arrival eq ""} continue
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  if {$latest eq ""} { error "cts: no clock arrival at [lindex $pins 0] and the rest" }
+  return $latest
+}
+
 proc mean_arrival {pins {scene ff} {clock core_clk}} {
   set total 0.0
   set count 0
@@ -255,10 +266,13 @@ close $out
 # ---------------------------------------------------------------------------
 # In shift mode both clocks come from one tester source, so the scan step of
 # chain 7 and the synchronizer inputs are timed between them. A buffer chain
-# at the trig_clk root brings its small tree up to the mean latency of the
-# core_clk registers at SS and at FF, which keeps those paths clear of hold.
-# The chain is of the tree's own flavour, so that it scales with the tree
-# from corner to corner.
+# at the trig_clk root brings its small tree up to the latest of the core_clk
+# registers of the trigger domain at SS and at FF. Their synchronizers
+# capture from trig_clk, and their handshake registers launch into it with a
+# clock-to-output of margin, so both ways stay clear of hold. Those registers
+# sit by the south edge on late leaves: against the mean of all core_clk
+# registers, hold missed by 7 ps at FF (run W5). The chain is of the tree's
+# own flavour, so that it scales with the tree from corner to corner.
 proc register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -270,14 +284,13 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-set core_pins [register_clock_pins core_clk]
 set trig_pins [register_clock_pins trig_clk]
-set sample_pins {}
-for {set index 0} {$index < [llength $core_pins]} {incr index 50} {
-  lappend sample_pins [lindex $core_pins $index]
+set crossing_pins {}
+foreach pin [register_clock_pins core_clk] {
+  if {[string match u_trig_domain.* $pin]} { lappend crossing_pins $pin }
 }
-set core_ss [mean_arrival $sample_pins ss]
-set core_ff [mean_arrival $sample_pins ff]
+set core_ss [latest_arrival $crossing_pins ss]
+set core_ff [latest_arrival $crossing_pins ff]
 
 # Each new buffer takes over every load of the port net
 proc delay_port {port master name} {
@@ -302,7 +315,7 @@ set delay_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_count 0
 set trig_ss     [mean_arrival $trig_pins ss trig_clk]
 set trig_ff     [mean_arrival $trig_pins ff trig_clk]
-while {($trig_ss < $core_ss - 5.0 || $trig_ff < $core_ff - 5.0) && $chain_count < 32} {
+while {($trig_ss < $core_ss || $trig_ff < $core_ff) && $chain_count < 32} {
   delay_port trig_clk $delay_cell "trig_clk_delay_$chain_count"
   incr chain_count
   estimate_parasitics -placement
@@ -310,7 +323,7 @@ while {($trig_ss < $core_ss - 5.0 || $trig_ff < $core_ff - 5.0) && $chain_count 
   set trig_ff [mean_arrival $trig_pins ff trig_clk]
 }
 puts [format "cts: trig_clk delayed by %d buffers to %.1f ps at SS and %.1f ps at FF" $chain_count $trig_ss $trig_ff]
-puts [format "cts: core_clk registers at %.1f ps at SS and %.1f ps at FF" $core_ss $core_ff]
+puts [format "cts: latest core_clk register of the trigger domain at %.1f ps at SS and %.1f ps at FF" $core_ss $core_ff]
 
 # ---------------------------------------------------------------------------
 # Repair behind the tree
