@@ -6,7 +6,7 @@
 Guingamp-CTE integration notes
 ==========================================
 
-Guingamp-CTE is a hard block of ASAP7 (module ``cte``), 186.03 x 117.18 um,
+Guingamp-CTE is a hard block of ASAP7 (module ``cte``), 188.03 x 118.26 um,
 and the chip carries two copies. Each copy sits between the flit decoder on
 its west edge and the capture memory controller on its east edge, and takes
 the chip's clocks, resets, scan and backplane triggers on its south edge. The
@@ -61,9 +61,9 @@ At hand-off the rule-check report reads as below.
 ===============================================  ============  ==========
 Rule                                             Checked       Violations
 ===============================================  ============  ==========
-Non-leaf clock nets on M6 and M7 only            458 nets      0
-One free site beside padded cells                19,277 cells  0
-Every fourth M7 track free                       726 tracks    0
+Non-leaf clock nets on M6 and M7 only            629 nets      0
+One free site beside padded cells                18,284 cells  0
+Every fourth M7 track free                       734 tracks    0
 ===============================================  ============  ==========
 
 2 Pins
@@ -72,86 +72,87 @@ Every fourth M7 track free                       726 tracks    0
 Pins lie at the block's edge and reach 0.24 um into it. Pins on M4 and M5
 are 0.024 um wide and pins on M6 and M7 0.032 um. Coordinates below are pin
 centres in um from the lower left corner of the block, so a west pin is at
-x = 0.12, an east pin at x = 185.91 and a south pin at y = 0.12.
+x = 0.12, an east pin at x = 187.908 and a south pin at y = 0.12.
 
 2.1 Bus order
 -------------
 
 On the west and east edges the pins follow the order of the list below from
-north to south, and are spread evenly from y = 115.116 to y = 2.064 on the
+north to south, and are spread evenly from y = 116.172 to y = 2.064 on the
 tracks of their layers. The n-th pin from the north (counting from 1) is on
 M4 when n is odd and on M6 when n is even, across the group boundaries. Bus
 bits run from bit 0 in the north to the highest bit in the south.
 
 * West: ``lane0_valid``, ``lane0_msg[0]`` to ``lane0_msg[95]``, then lanes 1,
-  2 and 3 alike (388 pins, mean pitch 0.293 um).
+  2 and 3 alike (388 pins, mean pitch 0.295 um).
 * East: ``evt_valid``, ``evt_data[0]`` to ``evt_data[127]``, ``evt_ready``,
-  ``trig_line[0]`` to ``trig_line[7]`` (138 pins, mean pitch 0.834 um).
+  ``trig_line[0]`` to ``trig_line[7]`` (138 pins, mean pitch 0.833 um).
 
 The first and last pin of each group on the west edge are given below.
 
 =========  =====  ===================  =======  =====  ===================  ======  =====
 Group      Pins   First pin            y        Layer  Last pin             y       Layer
 =========  =====  ===================  =======  =====  ===================  ======  =====
-lane 0     97     ``lane0_valid``      115.116  M4     ``lane0_msg[95]``    87.084  M4
-lane 1     97     ``lane1_valid``      86.800   M6     ``lane1_msg[95]``    58.768  M6
-lane 2     97     ``lane2_valid``      58.428   M4     ``lane2_msg[95]``    30.396  M4
-lane 3     97     ``lane3_valid``      30.096   M6     ``lane3_msg[95]``    2.064   M6
+lane 0     97     ``lane0_valid``      116.172  M4     ``lane0_msg[95]``    87.900  M4
+lane 1     97     ``lane1_valid``      87.568   M6     ``lane1_msg[95]``    59.280  M6
+lane 2     97     ``lane2_valid``      59.004   M4     ``lane2_msg[95]``    30.684  M4
+lane 3     97     ``lane3_valid``      30.352   M6     ``lane3_msg[95]``    2.064   M6
 =========  =====  ===================  =======  =====  ===================  ======  =====
 
 Within each lane, ``laneN_msg[0]`` follows ``laneN_valid`` at the next place
-south (114.832, 86.460, 58.128 and 29.820 um for lanes 0 to 3).
+south (115.856, 87.276, 58.704 and 30.108 um for lanes 0 to 3).
 
 The groups of the east edge are given below.
 
 =============  ====  ================  =======  =====  =================  =======  =====
 Group          Pins  First pin         y        Layer  Last pin           y        Layer
 =============  ====  ================  =======  =====  =================  =======  =====
-event valid    1     ``evt_valid``     115.116  M4     ``evt_valid``      115.116  M4
-event data     128   ``evt_data[0]``   114.256  M6     ``evt_data[127]``  9.516    M4
-event ready    1     ``evt_ready``     8.656    M6     ``evt_ready``      8.656    M6
-trigger lines  8     ``trig_line[0]``  7.836    M4     ``trig_line[7]``   2.064    M6
+event valid    1     ``evt_valid``     116.172  M4     ``evt_valid``      116.172  M4
+event data     128   ``evt_data[0]``   115.344  M6     ``evt_data[127]``  9.564    M4
+event ready    1     ``evt_ready``     8.720    M6     ``evt_ready``      8.720    M6
+trigger lines  8     ``trig_line[0]``  7.932    M4     ``trig_line[7]``   2.064    M6
 =============  ====  ================  =======  =====  =================  =======  =====
 
 2.2 South edge
 --------------
 
 The south edge carries 29 pins. Each scan chain has its input and output
-side by side, the core clock, reset and scan enable sit at the middle, and the trigger domain's pins sit together near the east
-end. The pins are listed below from west to east.
+side by side, the core clock, reset and scan enable sit at the middle, and
+the trigger domain's pins sit together near the east end. The pins are
+listed below from west to east.
 
 ==================  =======  =====
 Pin                 x        Layer
 ==================  =======  =====
-``scan_in[0]``      11.964   M5
-``scan_out[0]``     13.164   M5
-``scan_in[1]``      34.956   M5
-``scan_out[1]``     36.156   M5
-``scan_in[2]``      57.948   M5
-``scan_out[2]``     59.148   M5
-``scan_in[3]``      80.940   M5
-``scan_out[3]``     82.140   M5
-``core_rst_n``      91.836   M5
-``core_clk``        93.008   M7
-``scan_en``         94.236   M5
-``scan_in[4]``      103.884  M5
-``scan_out[4]``     105.084  M5
-``scan_in[5]``      126.876  M5
-``scan_out[5]``     128.076  M5
-``trig_clk``        147.024  M7
-``trig_rst_n``      147.900  M5
-``bp_trig_in[0]``   148.716  M5
-``bp_trig_in[1]``   149.484  M5
-``scan_in[6]``      149.868  M5
-``bp_trig_in[2]``   150.300  M5
-``scan_out[6]``     151.068  M5
-``bp_trig_in[3]``   151.116  M5
-``bp_trig_out[0]``  151.884  M5
-``bp_trig_out[1]``  152.700  M5
-``bp_trig_out[2]``  153.516  M5
-``bp_trig_out[3]``  154.284  M5
-``scan_in[7]``      172.860  M5
-``scan_out[7]``     174.060  M5
+``scan_in[0]``      12.108   M5
+``scan_out[0]``     13.308   M5
+``scan_in[1]``      35.340   M5
+``scan_out[1]``     36.540   M5
+``scan_in[2]``      58.572   M5
+``scan_out[2]``     59.772   M5
+``scan_in[3]``      81.804   M5
+``scan_out[3]``     83.004   M5
+``core_rst_n``      92.796   M5
+``core_clk``        94.032   M7
+``scan_en``         95.196   M5
+``scan_in[4]``      105.036  M5
+``scan_out[4]``     106.236  M5
+``scan_in[5]``      128.268  M5
+``scan_out[5]``     129.468  M5
+``trig_clk``        148.304  M7
+``trig_rst_n``      149.052  M5
+``bp_trig_in[0]``   149.868  M5
+``bp_trig_in[1]``   150.684  M5
+``bp_trig_in[2]``   151.452  M5
+``scan_in[6]``      151.500  M5
+``bp_trig_in[3]``   152.268  M5
+``scan_out[6]``     152.700  M5
+``bp_trig_out[0]``  153.084  M5
+``bp_trig_out[1]``  153.852  M5
+``bp_trig_out[2]``  154.668  M5
+``bp_trig_out[3]``  155.484  M5
+``scan_in[7]``      174.732  M5
+``scan_out[7]``     175.932  M5
 ==================  =======  =====
 
 3 Clocks and budgets
@@ -196,15 +197,14 @@ at 1 in shift mode.
 The flit decoder and the capture memory controller are balanced against the
 block's core_clk insertion, which must stay within 350 ps with at most 80 ps
 of skew at every corner. At hand-off the clock report gave the figures
-below, on the flow's own extraction of the routed layout. Sign-off's
-parasitics take precedence.
+below, on sign-off's parasitics of the routed layout (run W6).
 
 ======  ===================  ===================  ==========
 Corner  Registers, ps        Register files, ps   Skew, ps
 ======  ===================  ===================  ==========
-SS      238.4 to 303.5       134.1 to 188.6       65.1
-TT      173.1 to 222.7       104.5 to 138.4       49.6
-FF      137.4 to 178.0       88.0 to 110.7        40.7
+SS      244.7 to 297.7       151.9 to 204.9       53.0
+TT      173.5 to 215.3       110.6 to 149.6       41.8
+FF      133.8 to 172.1       87.8 to 119.6        38.2
 ======  ===================  ===================  ==========
 
 4 Supply
@@ -217,12 +217,13 @@ grid uses the layers below.
 Layer    Use
 =======  =================================================================
 M1, M2   rails along the rows, 0.018 um
-M5       straps of 0.12 um in VDD and VSS pairs every 5.376 um
+M5       straps of 0.12 um in VDD and VSS pairs every 2.816 um
 M6, M7   vias only, off the reserved M7 tracks
 M8       horizontal straps of 1.6 um, VDD at y = 2.58 + 10.8 k (k = 0 to
          10), VSS 5.4 um above each
 M9       vertical straps of 1.6 um, full height, VDD at x = 2.58 + 10.8 k
-         (k = 0 to 16), VSS 5.4 um east of each; these are the pins
+         (k = 0 to 17), VSS 5.4 um east of each but the last; these
+         are the pins
 =======  =================================================================
 
 The chip's grid must join the block's M9 straps. The static IR drop of the
@@ -236,7 +237,7 @@ pins adds to it, and must be budgeted at the chip level.
 The chip's router must keep to the rules below over the block's outline.
 
 * Signal wires of the chip cross the block only on M7, north to south, on
-  the reserved tracks at x = 0.208 + 0.256 k um (k = 0 to 725, every fourth
+  the reserved tracks at x = 0.208 + 0.256 k um (k = 0 to 733, every fourth
   track of the 64 nm grid). The abstract leaves a gap of 0.096 um open around
   each of them, which is one wire of 0.032 um with its spacing on both sides.
 * No via is made inside the outline, because M6 is covered there and M8

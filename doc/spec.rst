@@ -440,7 +440,9 @@ link-ordered reads, gap bit"). Its scan netlist holds 241 um2 more, which
 would raise the starting utilization of the first outline to 53.1%, so the
 floorplan script sized the outline again at 52%. It grew by 2.0 um in width
 and 1.08 um in height, and is frozen as below. From then on an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test, and the floorplan
+script holds the outline at the frozen figures. The clock gates split after
+the clock report of run W4 add 25 um2, which gives 52.16% on this outline.
 
 =====================================  ========================
 Frozen outline                         Value

@@ -26,6 +26,14 @@ W2     20        whole sign-off  +46.0   0      +9.2    0         0      9,227 c
 I1     20        ECO (trial)     +36.2   0      +9.3    0         0      --           denser M5 straps, see backend.rst
 C1     20        make signoff    +46.0   0      +9.2    0         0      9,227 cells  clean rebuild equals W2; OPEN on ir
 W3     20        whole sign-off  +47.3   0      +8.2    0         0      9,225 cells  SIGNOFF PASS with the denser grid
+A1     20        ECO             +42.4   0      +9.5    0         0      --           aligned RTL routes, outline sized again
+W4     20        make signoff    +57.4   0      +3.2    0         0      9,543 cells  PASS; own skew 82.1 ps and scan_out X fail
+K1     20        ECO             +37.7   0      +6.6    0         0      --           gates moved up: skew 112.3 ps, dropped
+K2     20        ECO             +44.9   0      +9.3    0         0      --           split gates, levelled: skew 72.4 / 85.5 ps
+K3     20        ECO             +33.8   0      +9.5    0         0      --           builder's gate depths: skew 53.1 ps, taken
+W5     20        make signoff    +43.0   0      -7.1    0         0      9,545 cells  FAIL on shift hold across trig_clk
+T2     20        sign-off slack  +67.3   0      +2.0    0         0      --           trig_clk delay to the trigger domain
+W6     20        make signoff    +67.3   0      +2.0    0         0      9,549 cells  SIGNOFF PASS, every own check passes
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -37,6 +45,12 @@ partial. The records are:
 * placement.rst: the trial placements P1 and P2.
 * backend.rst: the runs from the clock tree to the whole sign-off, B1 to B7,
   W2, the grid trial I1, the clean rebuild C1 and the passing run W3.
+* review2.rst: the runs of the RTL after the second plan review, A1 to W6,
+  with the clock gate trials K1 to K3 and the trig_clk delay trials T1 and
+  T2.
 
-For W2, C1 and W3, "Area" is the sign-off figure of standard-cell area in
-um2. I1 ran in a copy of the flow; its grid is the committed one.
+For W2, C1, W3 and W4 to W6, "Area" is the sign-off figure of standard-cell
+area in um2. I1 ran in a copy of the flow; its grid is the committed one.
+A1 and K1 to K3 ran in a build folder of their own, and their slack is the
+flow's own. T2 is sign-off's slack check alone on the K3 layout with the
+new trig_clk delay.

@@ -10,54 +10,52 @@ ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with ten register-file macros.
 
 ![Layout of the routed block](doc/layout.png)
 
-**Status: SIGNOFF PASS in run W3.** The RTL is frozen (commit ccf4d7c) and
-the block is routed to GDS at full size (20 condition slots, 47,401
-synthesized cells, ten macros). The whole sign-off run W3 passed all 28
-checks that apply, and every own check passed on the same layout. W3 judged
-the layout that the flow of commit 46bc2b8 builds (the grid with M5 straps
-at 2.816 um), built in a copy of the sources that differs from that commit
-only in two comment lines, with the bench of commit 2fd0f3f. `make signoff`
-from a clean checkout was last run on commit 12c39c9, before the grid
-change (run C1): it reproduced W2 exactly and ended SIGNOFF OPEN on static
-drop alone. A clean-checkout `make signoff` of the current commit is the
-next run. What else is open is listed under "Open" below.
+**Status: SIGNOFF PASS in run W6.** Run W6 is `make signoff` from a clean
+checkout of commit 3629360: it rebuilt the block from RTL to GDS at full
+size (20 condition slots, 48,133 synthesized cells, ten macros), the whole
+sign-off passed all 28 checks that apply, and every own check passed on the
+same layout. Later commits change only documents, run records and the CI
+tool check. The RTL was frozen again after the second review of the plan,
+which brought the align stage, the untracked class, link-ordered reads and
+the gap bit, and the outline was sized again then (core 185.87 x 116.10 um).
+What else is open is listed under "Open" below.
 
 ## Targets and results
 
 Each target of the specification is listed with the measured figure and
-the run that gave it. W3 is the whole sign-off run `signoff run
-signoff/cte.toml --record` on the routed SLOTS = 20 layout with the final
-grid, whose figures stand in runs/signoff.csv. The own checks ran on the
-same layout and W3's parasitics. runs/runs.rst lists every run.
+the run that gave it. W6 is `make signoff` of commit 3629360, which runs
+`signoff run signoff/cte.toml --record` on the rebuilt layout and then the
+own checks on that layout and W6's parasitics. Its recorded figures stand in
+runs/signoff.csv, and runs/runs.rst lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS (0.63 V, 100 C) | 850 MHz, setup slack >= 0 | +47.3 ps | sign-off W3 |
-| Placed WNS at SS, before the tree | within 5% of 1.176 ns (>= -60 ps) | +50.4 ps | flow run P2 |
-| Hold, functional and shift | >= 0 at SS, TT, FF | +8.2 ps (FF) | sign-off W3 |
+| core_clk at SS (0.63 V, 100 C) | 850 MHz, setup slack >= 0 | +67.3 ps | sign-off W6 |
+| Hold, functional and shift | >= 0 at SS, TT, FF | +7.2 ps functional, +2.0 ps shift (FF) | sign-off W6 |
 | Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | constraints/ |
-| core_clk insertion | <= 350 ps | 303.6 / 222.6 / 177.9 ps (SS / TT / FF) | own clock report on W3's parasitics |
-| core_clk skew | <= 80 ps | 65.4 / 50.0 / 41.6 ps | same |
-| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | sign-off W3 slack and clocks |
-| SLVT share | <= 35% of cells | 2.4% (1,417 of 58,527) | own script, W3 layout |
-| Starting utilization | 52% | 52.0% | own floorplan check, W3 layout |
-| Static IR drop | <= 3% per rail | 2.27% (15.9 mV), both rails under 3% | sign-off W3 |
-| Manufacturability rules | 0 violations | 0 / 0 / 0 | own rule check, W3 layout |
-| DRC, LVS | no marker beyond a stock block's | 0 DRC markers beyond the stock rules, LVS 7 of 7 | sign-off W3 |
+| core_clk insertion | <= 350 ps | 297.7 / 215.3 / 172.1 ps (SS / TT / FF) | own clock report on W6's parasitics |
+| core_clk skew | <= 80 ps | 53.0 / 41.8 / 38.2 ps | same |
+| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | sign-off W6 slack and clocks |
+| SLVT share | <= 35% of cells | 2.3% (1,378 of 59,667) | own script, W6 layout |
+| Starting utilization | 52% | 52.2% on the frozen outline | own floorplan check, W6 |
+| Static IR drop | <= 3% per rail | 2.37% VDD, 2.53% VSS (17.7 mV) | sign-off W6 |
+| Manufacturability rules | 0 violations | 0 / 0 / 0 | own rule check, W6 layout |
+| DRC, LVS | no marker beyond a stock block's | 0 DRC markers beyond the stock rules, LVS 7 of 7 | sign-off W6 |
 | Throughput | >= 3.98 messages per cycle | 4.00 | bench workload |
-| Queue drop, uniform addresses | about 0.13% (estimate) | 0.158% | bench drops |
-| Message to trigger line | <= 11 cycles | 7 + queue wait (at most 3) | specification, bench |
-| Cells | about 50,000 (ceiling 100,000) | 47,401 synthesized, 58,527 placed | sign-off W3 |
-| Coverage | 90% of lines and branches | 99.7% / 98.6% | sign-off W3 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 | sign-off W3 |
+| Queue drop, uniform addresses | about 0.13% (estimate) | 0.100% | bench drops |
+| Message to trigger line | <= 11 cycles | 10 for every message | specification, bench |
+| Cells | about 50,000 (ceiling 100,000) | 48,133 synthesized, 59,667 placed | sign-off W6 |
+| Coverage | 90% of lines and branches | 99.7% / 98.7% | sign-off W6 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | sign-off W6 |
 
 Figures that rest on the register files' timing are estimates, because the
 kit gives them a typical view only, derated by 10% at every corner.
 
 ## Open
 
-* A clean-checkout `make signoff` of the current commit has not run yet; W3
-  and C1 together cover it, as the status above says.
+* The worst hold is +2.0 ps, on the shift-mode crossings between trig_clk
+  and core_clk, where the trig_clk delay chain leaves a window of about 4 ps
+  between the two directions at FF (runs/review2.rst, section 6).
 * The sign-off drop check adds the limits file's 1.5 mW to the register
   files' own Liberty power (4.7 mW each at the workload's activity), where
   the specification assumes 1.5 mW per macro, so the drop it reads is
@@ -70,8 +68,9 @@ kit gives them a typical view only, derated by 10% at every corner.
 * One drawn mutant survives (bank 1's flag select under allocation); it
   changes only the flags of an entry that stays unknown.
 * The clock tree comes from the tree builder, with every non-leaf net held
-  to M6 and M7 and every clock gate levelled to one depth, rather than from
-  hand-placed trunk and branch buffers.
+  to M6 and M7. The clock gates sit at the depths at which the builder
+  balances their branches (2 to 4), not at one level as the plan had it;
+  the specification (section 10) gives the reason.
 * The register files have no layout in the kit and stand in the GDS as
   empty cells, and their timing and power views are typical only.
 
