@@ -120,7 +120,9 @@ Synthesized standard cells        47.8 k (goal 50 k)   42,631              46,57
 Standard-cell area (synthesis)    7,500 um2            9,370 um2           10,006 um2
 ================================  ===================  ==================  ==================
 
-``SLOTS`` is set to 20.
+``SLOTS`` is set to 20. The trial figures above predate the align stage and
+the split clock gates of the second review, with which the synthesized count
+at 20 slots is 48,133 cells (run W6).
 
 3 Pipeline
 ==========
