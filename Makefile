@@ -7,6 +7,7 @@ include flow/backend.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/eco.mk
+include flow/grade.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

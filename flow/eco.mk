@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := $(ECO_DIR)/design.json
 
 # Release 1.0 sources that the patches may touch
-FROZEN_SOURCES := design.json $(shell find rtl tb tests models constraints -type f | sort)
+FROZEN_SOURCES := design.json $(filter-out constraints/func_900.sdc,$(shell find rtl tb tests models constraints -type f | sort))
 
 .PHONY: eco-source
 

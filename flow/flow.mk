@@ -9,7 +9,12 @@ export BUILD_DIR
 
 RTL_SOURCES := rtl/cte_pkg.sv $(filter-out rtl/cte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC    := constraints/func.sdc
-STAGE_SETUP := flow/setup.tcl
+
+# A speed grade's build names its own constraints and options file on make's
+# command line (flow/grade.mk); release 1.0 and its ECO have none.
+FLOW_OPTIONS ?=
+STAGE_SETUP := flow/setup.tcl $(FLOW_OPTIONS)
+export FUNC_SDC FLOW_OPTIONS
 
 .PHONY: synth floorplan place flow-ci
 

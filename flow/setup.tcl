@@ -8,6 +8,30 @@ set lib_dir  $platform/lib/NLDM
 set_thread_count $::env(FLOW_THREADS)
 
 # ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+# A speed grade names its own functional constraints (FUNC_SDC) and a file
+# of options (FLOW_OPTIONS) that sets only where it differs. Every default
+# is release 1.0's, so its build and the ECO's on it are unchanged.
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc $::env(FUNC_SDC)
+}
+
+array set flow_option {}
+if {[info exists ::env(FLOW_OPTIONS)] && $::env(FLOW_OPTIONS) ne ""} {
+  source $::env(FLOW_OPTIONS)
+  puts "options: [array get flow_option] from $::env(FLOW_OPTIONS)"
+}
+
+# The option's value, or the default where the grade leaves it
+proc flow_option {name default} {
+  global flow_option
+  if {[info exists flow_option($name)]} { return $flow_option($name) }
+  return $default
+}
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 proc read_layout_views {} {
@@ -35,8 +59,8 @@ proc read_timing_views {} {
 }
 
 proc read_constraints {} {
-  global platform
-  read_sdc constraints/func.sdc
+  global platform func_sdc
+  read_sdc $func_sdc
   source $platform/setRC.tcl
   # The kit gives M8 and M9 no resistance, which stops power grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
