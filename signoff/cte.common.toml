@@ -1,15 +1,6 @@
 # ===========================================================================
-# cte.common.toml  Sign-off settings shared by release 1.0 and its ECO
+# cte.common.toml  Sign-off settings shared by every release and grade
 # ===========================================================================
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Macros, with the project's own behavioural models
 [[macro]]

@@ -6,6 +6,15 @@ include = ["signoff/cte.limits.toml", "signoff/cte.common.toml"]
 design = "design.json"
 patience = 3
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/cte/synth.v"
 def = "build/cte/final/cte.def"

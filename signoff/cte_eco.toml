@@ -6,6 +6,15 @@ include = ["signoff/cte.limits.toml", "signoff/cte.common.toml"]
 design = "build/eco/design.json"
 patience = 3
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The patched RTL resynthesized, and the layout of the ECO on release 1.0's
 # routed database
 [files]
