@@ -20,7 +20,7 @@ SIGNOFF_SPEF_DIR := $(SIGNOFF_RUN)/parasitics
 
 include flow/handoff.mk
 
-.PHONY: all test ci bench eco-bench early model check-floorplan signoff
+.PHONY: all test ci bench eco-bench grade-check early model check-floorplan signoff
 
 all: place
 
@@ -29,7 +29,7 @@ all: place
 # ---------------------------------------------------------------------------
 test: ci
 
-ci: bench eco-bench flow-ci equiv check-floorplan scan-sim xprop early
+ci: bench eco-bench grade-check flow-ci equiv check-floorplan scan-sim xprop early
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
@@ -39,6 +39,11 @@ bench:
 eco-bench: eco-source
 	$(SIGNOFF) run signoff/cte_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco-bench
 	$(SIGNOFF) run signoff/cte_eco.toml --only coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-mutants
+
+# The 900 MHz grade has release 1.1's function and bench, which eco-bench
+# runs; its own lock and design description are checked here.
+grade-check: grade-source
+	$(SIGNOFF) run signoff/cte_900.toml --only lock,design --out $(SIGNOFF_OUT)/ci-grade
 
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
@@ -65,10 +70,11 @@ model:
 # ---------------------------------------------------------------------------
 # Sign-off, outside CI
 # ---------------------------------------------------------------------------
-# Release 1.0 as its stamps give it, then the functional ECO on its routed
-# database. Each configuration gets its sign-off run and then the own checks
-# on its layout. Each own check runs whatever the verdict, and the target
-# fails once all have run if a verdict is FAIL or any check failed. The
+# Release 1.0 as its stamps give it, the functional ECO on its routed
+# database (release 1.1) and the 900 MHz grade (release 1.2). Each
+# configuration gets its sign-off run and then the own checks on its
+# layout. Each own check runs whatever the verdict, and the target fails
+# once all have run if a verdict is FAIL or any check failed. The
 # simulations take the routed netlist, and the clock report only the
 # parasitics of the same run.
 OWN_CHECKS := check-rules clock-report slvt-share scan-sim xprop check-floorplan
@@ -79,6 +85,10 @@ CHECK_SETTINGS.cte     := CHECK_BUILD=$(BUILD_DIR) NETLIST=$(FINAL_DIR)/cte.v \
 CHECK_SETTINGS.cte_eco := CHECK_BUILD=$(ECO_DIR) NETLIST=$(ECO_DIR)/final/cte.v \
                           SCAN_SIM_DIR=build/eco_scan_sim XPROP_DIR=build/eco_xprop SIM_RTL="$(ECO_RTL)" \
                           FLOORPLAN_PLACED=$(ECO_DIR)/final/cte.def
+CHECK_SETTINGS.cte_900 := CHECK_BUILD=$(GRADE_DIR) NETLIST=$(GRADE_FINAL)/cte.v \
+                          SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt FUNC_SDC=$(GRADE_SDC) \
+                          SCAN_SIM_DIR=build/grade_scan_sim XPROP_DIR=build/grade_xprop SIM_RTL="$(ECO_RTL)" \
+                          FLOORPLAN_START=$(GRADE_DIR)/scan_swap.def FLOORPLAN_PLACED=$(GRADE_DIR)/place.def
 
 # One configuration: sign-off with its record, then the own checks
 define signoff_config
@@ -110,12 +120,22 @@ define signoff_summary
 
 endef
 
-SIGNOFF_CONFIGS := cte cte_eco
+SIGNOFF_CONFIGS := cte cte_eco cte_900
 
-signoff: final eco-final
+signoff: final eco-final grade-final
 	rm -f $(SIGNOFF_OUT)/failed
 	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config)))
 	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_summary,$(config)))
+	@[ ! -e $(SIGNOFF_OUT)/failed ]
+
+# The 900 MHz grade alone. Its frozen edge is compared with release 1.1's
+# routed layout, so that is built too.
+.PHONY: grade-signoff
+
+grade-signoff: eco-final grade-final
+	rm -f $(SIGNOFF_OUT)/failed
+	$(call signoff_config,cte_900)
+	$(call signoff_summary,cte_900)
 	@[ ! -e $(SIGNOFF_OUT)/failed ]
 
 include flow/release.mk

@@ -2,15 +2,20 @@
 # handoff.mk  Hand-off views of cte for chip integration
 # ===========================================================================
 
-# The views come from the ECO's database, release 1.1. HANDOFF_BUILD =
-# build/cte with HANDOFF_RTL = $(RTL_SOURCES) gives release 1.0's.
+# The views come from the 900 MHz grade's database, release 1.2. Release
+# 1.1's come from HANDOFF_BUILD = build/eco with its constraints and period
+# (HANDOFF_SDC = constraints/func.sdc, HANDOFF_PERIOD_PS = 1176 and its
+# sign-off parasitics).
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_BUILD    ?= $(ECO_DIR)
+HANDOFF_BUILD    ?= $(GRADE_DIR)
 HANDOFF_RTL      ?= $(ECO_RTL)
-HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/cte_eco/parasitics
+HANDOFF_SDC      ?= $(GRADE_SDC)
+HANDOFF_PERIOD_PS ?= 1111
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/cte_900/parasitics
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_SCRIPT   := flow/handoff.tcl
 HANDOFF_INPUTS   := $(HANDOFF_BUILD)/eco.odb $(HANDOFF_SCRIPT) $(STAGE_SETUP) $(BACKEND_SETUP) tools/tools.mk
+HANDOFF_ENV       = BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) FUNC_SDC=$(HANDOFF_SDC)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cte.gds cte.lef cte.v cte.sdc cte_shift.sdc cte_rules.rpt) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cte_$(corner).lib $(HANDOFF_DIR)/cte_$(corner).spef)
@@ -31,16 +36,16 @@ $(HANDOFF_DIR)/cte.gds: $(HANDOFF_BUILD)/final/cte.gds
 # ---------------------------------------------------------------------------
 # Abstract, netlist and constraints
 # ---------------------------------------------------------------------------
-$(HANDOFF_DIR)/cte.lef $(HANDOFF_DIR)/cte.v $(HANDOFF_DIR)/cte.sdc &: $(HANDOFF_INPUTS) $(FUNC_SDC)
+$(HANDOFF_DIR)/cte.lef $(HANDOFF_DIR)/cte.v $(HANDOFF_DIR)/cte.sdc &: $(HANDOFF_INPUTS) $(HANDOFF_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs
-	BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=abstract \
+	$(HANDOFF_ENV) HANDOFF_VIEW=abstract \
 	  $(LAYOUT) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
 	@grep '^handoff:' $(HANDOFF_DIR)/logs/abstract.log
 
 $(HANDOFF_DIR)/cte_shift.sdc: $(HANDOFF_INPUTS) constraints/shift.sdc
 	mkdir -p $(HANDOFF_DIR)/logs
-	BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=shift \
+	$(HANDOFF_ENV) HANDOFF_VIEW=shift \
 	  $(LAYOUT) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/logs/shift_sdc.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/logs/shift_sdc.log; exit 1)
 	@grep '^handoff:' $(HANDOFF_DIR)/logs/shift_sdc.log
@@ -50,7 +55,7 @@ $(HANDOFF_DIR)/cte_shift.sdc: $(HANDOFF_INPUTS) constraints/shift.sdc
 # ---------------------------------------------------------------------------
 # The views are written from the functional constraints less the input
 # drivers, which the timing model would otherwise count into every arc.
-$(HANDOFF_DIR)/views.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/views.sdc: $(HANDOFF_SDC)
 	mkdir -p $(HANDOFF_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
@@ -60,7 +65,7 @@ define corner_view
 $(HANDOFF_DIR)/cte_$(1).lib $(HANDOFF_DIR)/cte_$(1).spef &: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/views.sdc \
     $(wildcard $(HANDOFF_SPEF_DIR)/$(1).spef)
 	mkdir -p $(HANDOFF_DIR)/logs
-	BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) VIEWS_SDC=$(HANDOFF_DIR)/views.sdc \
+	$(HANDOFF_ENV) HANDOFF_VIEW=$(1) VIEWS_SDC=$(HANDOFF_DIR)/views.sdc \
 	  SIGNOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	  $(LAYOUT) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/logs/view_$(1).log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/logs/view_$(1).log; exit 1)
@@ -128,11 +133,11 @@ define view_timing
 check-view-timing-$(1): $(VIEW_LIB_DIR)/cte_$(1).lib $(HANDOFF_DIR)/cte_$(1).spef $(HANDOFF_NETLIST)
 	mkdir -p $(VIEW_TIMING_DIR)
 	rm -f $(VIEW_TIMING_DIR)/netlist_$(1).txt $(VIEW_TIMING_DIR)/view_$(1).txt
-	CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) PORTS="$(VIEW_TIMING_PORTS)" \
+	CORNER=$(1) CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) NETLIST=$(HANDOFF_NETLIST) PORTS="$(VIEW_TIMING_PORTS)" \
 	  SPEF=$(HANDOFF_DIR)/cte_$(1).spef OUT=$(VIEW_TIMING_DIR)/netlist_$(1).txt \
 	  $(TIMER) -no_splash -exit scripts/port_timing.tcl > $(VIEW_TIMING_DIR)/netlist_$(1).log 2>&1 \
 	  || (tail -20 $(VIEW_TIMING_DIR)/netlist_$(1).log; exit 1)
-	CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) PORTS="$(VIEW_TIMING_PORTS)" \
+	CORNER=$(1) CORE_PERIOD_PS=$(HANDOFF_PERIOD_PS) NETLIST=$(HANDOFF_NETLIST) PORTS="$(VIEW_TIMING_PORTS)" \
 	  VIEW_LIB=$(VIEW_LIB_DIR)/cte_$(1).lib OUT=$(VIEW_TIMING_DIR)/view_$(1).txt \
 	  $(TIMER) -no_splash -exit scripts/port_timing.tcl > $(VIEW_TIMING_DIR)/view_$(1).log 2>&1 \
 	  || (tail -20 $(VIEW_TIMING_DIR)/view_$(1).log; exit 1)

@@ -5,19 +5,23 @@
 RELEASE_CHECKS  := $(SIGNOFF_OUT)/release_checks
 RELEASE_SUMMARY := $(RELEASE_CHECKS)/summary.txt
 RELEASE_LAYOUT   = $(FINAL_DIR)/cte.def $(FINAL_DIR)/cte.gds $(BUILD_DIR)/eco.odb \
-                   $(ECO_DIR)/final/cte.def $(ECO_DIR)/final/cte.gds $(ECO_DIR)/eco.odb
+                   $(ECO_DIR)/final/cte.def $(ECO_DIR)/final/cte.gds $(ECO_DIR)/eco.odb \
+                   $(GRADE_FINAL)/cte.def $(GRADE_FINAL)/cte.gds $(GRADE_DIR)/eco.odb
 
-# Both configurations get the own checks; the hand-off views and their
-# checks are the ECO's. Each step takes this release run's parasitics,
-# never those of make signoff.
+# Every configuration gets the own checks; the hand-off views and their
+# checks are the 900 MHz grade's. Each step takes this release run's
+# parasitics, never those of make signoff.
 RELEASE_STEPS.cte     = $(OWN_CHECKS)
-RELEASE_STEPS.cte_eco = handoff $(OWN_CHECKS) $(VIEW_CHECKS)
+RELEASE_STEPS.cte_eco = $(OWN_CHECKS)
+RELEASE_STEPS.cte_900 = handoff $(OWN_CHECKS) $(VIEW_CHECKS)
 RELEASE_SETTINGS.cte     = SPEF_REQUIRED=1 $(CHECK_SETTINGS.cte) \
                            SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_release/parasitics
 RELEASE_SETTINGS.cte_eco = SPEF_REQUIRED=1 $(CHECK_SETTINGS.cte_eco) \
-                           SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_eco_release/parasitics \
-                           HANDOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_eco_release/parasitics
-RELEASE_STEP_COUNT = $(words $(RELEASE_STEPS.cte) $(RELEASE_STEPS.cte_eco))
+                           SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_eco_release/parasitics
+RELEASE_SETTINGS.cte_900 = SPEF_REQUIRED=1 $(CHECK_SETTINGS.cte_900) \
+                           SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_900_release/parasitics \
+                           HANDOFF_SPEF_DIR=$(SIGNOFF_OUT)/cte_900_release/parasitics
+RELEASE_STEP_COUNT = $(words $(foreach config,$(SIGNOFF_CONFIGS),$(RELEASE_STEPS.$(config))))
 
 # The steps are started through a variable of their own, so that make -n
 # prints them instead of running them.
@@ -62,7 +66,7 @@ endef
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
-# Both layouts as their stamps give them, the sign-off run of each
+# Every layout as its stamps give it, the sign-off run of each
 # configuration with the release bars, then the hand-off views and every own
 # check on those layouts and this run's parasitics. The record is not
 # renewed here, so each run is judged against the committed runs/signoff.csv.
@@ -86,7 +90,7 @@ define release_signoff
 
 endef
 
-release: final eco-final
+release: final eco-final grade-final
 	rm -rf $(RELEASE_CHECKS)
 	mkdir -p $(RELEASE_CHECKS)
 	md5sum $(RELEASE_LAYOUT) > $(RELEASE_CHECKS)/layout.md5
@@ -94,9 +98,9 @@ release: final eco-final
 	$(foreach config,$(SIGNOFF_CONFIGS),$(foreach step,$(RELEASE_STEPS.$(config)),$(call release_step,$(step),$(config))))
 	@if md5sum --quiet -c $(RELEASE_CHECKS)/layout.md5 > /dev/null 2>&1; then layout=PASS; else layout=FAIL; fi; \
 	echo; \
-	echo "Release of cte 1.0 and its ECO, release 1.1 (logs in $(RELEASE_CHECKS))"; \
+	echo "Releases 1.0, 1.1 (ECO) and 1.2 (900 MHz grade) of cte (logs in $(RELEASE_CHECKS))"; \
 	cat $(RELEASE_CHECKS)/verdicts.txt; \
-	printf '%-8s %-18s %-5s %s\n' both layout $$layout "checksums of the layouts"; \
+	printf '%-8s %-18s %-5s %s\n' all layout $$layout "checksums of the layouts"; \
 	cat $(RELEASE_SUMMARY); \
 	signed=$$(awk '$$3 == "PASS"' $(RELEASE_CHECKS)/verdicts.txt | wc -l); \
 	passed=$$(awk '$$3 == "PASS"' $(RELEASE_SUMMARY) | wc -l); \

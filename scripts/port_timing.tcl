@@ -9,7 +9,7 @@ set corner   $::env(CORNER)
 set netlist  $::env(NETLIST)
 set out_file $::env(OUT)
 set lib_dir  $::env(PLATFORM_DIR)/lib/NLDM
-set periods  {core_clk 1176 trig_clk 6400}
+set periods  [list core_clk $::env(CORE_PERIOD_PS) trig_clk 6400]
 
 # ---------------------------------------------------------------------------
 # Libraries
