@@ -447,3 +447,94 @@ open items. The findings are listed below.
      - Open. It lies outside the rows of release 1.1, and whether the flit
        decoder splits block snoops into one message per line is not given.
      - None; listed as open.
+
+5 Review of the 900 MHz timing plan
+===================================
+
+The timing plan of the 900 MHz grade (record of the grade, section 1) was
+reviewed on the requirements, the plan and release 1.1's worst-path records
+and sign-off timing (run W8), before any sign-off of the grade. The review
+recounted the groups and found them right: 121 endpoints below 65.4 ps in
+three groups, and every family between 65.4 and 100 ps on the watched list.
+It found no cap that the plan breaks outright, and eight weaknesses, which
+are listed below with the run that answers each. Trial G1 (resynthesis at
+1.111 ns on release 1.1's floorplan and flow) closed every group, so the
+later attempts of the plan were not needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Answer
+     - Run
+   * - R36
+     - The clock lead trim of attempt 2 moves slack one for one between the
+       paths into and out of each register file. In banks 6 and 7 the two
+       sums at 850 MHz are 125.1 and 107.3 ps, under the 130.8 ps needed,
+       so the trim alone cannot close them, and it gains about 2.2 ps at SS
+       for each ps at FF, not up to 100 ps.
+     - medium
+     - Not needed. After resynthesis the tracker loop's worst endpoint at
+       SS is +104.0 ps (bank 7, ``read_msg`` to ``wdata_in``), and
+       ``forward`` to ``wdata_in`` is +136.8 ps or more in every bank. The
+       lead was not trimmed.
+     - G1, sign-off timing at SS
+   * - R37
+     - The flow's tree walk taps whole tree nets, so the lead cannot be set
+       to just over 40 ps. A finer trim needs a delay element on a clock
+       net, which rule 1 and the clock's on-chip variation touch.
+     - medium
+     - Not needed (R36). The leads of G1 came out at 45.4 to 87.4 ps at FF
+       with the flow's tap walk unchanged.
+     - G1, tree report
+   * - R38
+     - Trimmed to 40 ps, the register files' write pins would keep only 11
+       to 18 ps of hold at FF, and the FIFO register files gain nothing
+       from a trim.
+     - low
+     - No lead was trimmed. The worst hold on any register file pin at FF
+       is +25.3 ps (bank 3, ``read_msg`` to ``wdata_in``).
+     - G1, sign-off timing at FF
+   * - R39
+     - The ports are not as safe as +62 ps. Port delays count from the mean
+       clock arrival, and ``evt_ready`` carries hold buffers, so a new tree
+       moves its paths. The port skew bar falls to 55.6 ps.
+     - medium
+     - ``evt_ready`` to the event FIFO's counters is the grade's worst setup
+       path, +44.3 ps at SS. Port skew is 17.8 ps.
+     - G1, sign-off timing at SS
+   * - R40
+     - The plan does not say which timer decides. On W8's layout the flow's
+       timer, without reconvergence pessimism removal, reads 140 endpoints
+       and +20.3 ps where sign-off reads 121 and +31.9 ps on one path.
+     - low
+     - Every trial is judged by sign-off's timing checks on the routed
+       layout; the flow's figures are recorded beside them.
+     - G1, sign-off slack, clocks and electrical
+   * - R41
+     - The constraints shrink the period by 65.0 ps, not 65.4. 117
+       endpoints lie below 65.0 ps, and four range compares within 0.4 ps
+       of it.
+     - low
+     - The count of 121 is conservative and the groups are unchanged.
+     - Reading of the constraints
+   * - R42
+     - Power and static drop were not planned. The register files' power
+       scales with the clock, about 88 mW in all and about 2.64% of drop
+       against the 3% bar.
+     - low
+     - Sign-off reads 88.06 mW at the workload (release 1.1 84.22 mW), of
+       which the register files take 64.78 mW (62.14 mW), and a static drop
+       of 2.63% on VSS (2.52%).
+     - G1, sign-off power and drop
+   * - R43
+     - The watched caps leave out hold at SS and TT, hold in shift mode,
+       port skew, drop and the three rules, and fences would meet the
+       density and padding rules.
+     - low
+     - Every bar is judged by the full sign-off run and the own checks. No
+       fence was used.
+     - G1, full sign-off and own checks
