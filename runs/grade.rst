@@ -146,4 +146,101 @@ Caps watched at every trial: SLVT share (35%), insertion (350 ps) and skew
 2 Trials
 ========
 
-(Each trial is added here with its worst paths and what it decided.)
+2.1 G1: resynthesis at 1.111 ns
+-------------------------------
+
+G1 is attempt 1 of the plan: release 1.1's patched RTL synthesized at
+1.111 ns and laid out with release 1.1's floorplan, tree and stage scripts
+(``make grade-final``; the options file sets nothing). Synthesis gave 48,350
+cells, 12,078 of them registers, and the starting utilization on the frozen
+outline is 52.2%. The flow took 3 min 10 s with four threads to placement
+and eight after. The flow's own timer, which has no reconvergence
+pessimism removal, read the following at each stage.
+
+================  ============  ===========
+Stage             Setup ps      Hold ps
+================  ============  ===========
+Placement         +36.6         (no tree)
+Global route      +25.7         +7.8
+Routed            +33.0         +6.3
+ECO stage         +33.6         +6.3
+================  ============  ===========
+
+The ECO stage found no setup or hold miss. It delayed the 16 synchronizer
+inputs and repaired slew and hold to its 5 ps margin, 1,203 cells in all,
+and the router left no violation. The layout went on to GDS at once,
+because the placed and routed figures already met the clock.
+
+Sign-off of G1 (``signoff run signoff/cte_900.toml``, all checks) passed
+every check but the record, which had no row for the grade yet. The worst
+families at SS, from sign-off's endpoint table
+(``scripts/slack_families.py`` with a bound of 100 ps), are below.
+
+=====  =========  ================================================================
+Ends   Worst ps   Start to end
+=====  =========  ================================================================
+3      +44.3      ``evt_ready`` (port) to ``u_event_fifo.stored_count``
+40     +45.3      ``u_ingress.g_slot`` low bounds to ``u_cond_match`` low registers
+40     +47.2      ``u_ingress.port_addr`` to ``u_cond_match`` low registers
+35     +53.0      ``u_ingress.g_slot`` high bounds to ``u_cond_match`` high registers
+23     +54.3      ``u_ingress.port_channel`` to ``u_ingress.lane_drop_total``
+45     +54.7      ``u_ingress.port_addr`` to ``u_cond_match`` high registers
+2      +81.1      ``u_sequencer.queue_count`` to ``record_dropped``
+6      +90.8      ``u_align`` to ``u_class_match.slot_count``
+=====  =========  ================================================================
+
+The tracker loop left the list: its worst endpoint is +104.0 ps (bank 7,
+``read_msg`` to ``wdata_in``), and ``forward`` to ``wdata_in`` is +136.8 ps
+or more in every bank. The ECO's small cells and far places were its cause
+at 850 MHz, and the loop synthesized as one cone at the new period gains
+about 135 ps. The range compares gained about 10 ps on the resynthesized
+netlist and pass by 45 ps. The worst path is now the ``evt_ready`` input:
+470 ps of budget from the mean clock arrival, the port buffer, two hold
+buffers of 64 ps and a chain of seven full adders of the FIFO's counter,
+captured 79 ps after the mean. The sequencer passes by 81 ps.
+
+Hold is +7.3 ps at FF (``scan_in[7]`` to the trigger reset synchronizer),
++16.4 ps at TT and +26.0 ps at SS. The register files' pins keep +25.3 ps
+of hold at FF, with the lead of release 1.1's tree walk (45.4 to 87.4 ps at
+FF). Port skew is 17.8 ps.
+
+The own checks on G1's layout with G1's sign-off parasitics all passed.
+
+====================  ==========================================================
+Check                 Result
+====================  ==========================================================
+Rules                 RULES PASS, 0 violations of the three rules
+Clock report          insertion 297.3 / 221.0 / 179.8 ps, skew 49.3 / 41.8 /
+                      40.1 ps (SS / TT / FF, registers)
+SLVT share            2.9% (1,722 of 59,958 cells)
+Floorplan             FLOORPLAN PASS, utilization 52.2% at the start
+Scan shift            SCAN PASS, 8 chains
+Four-state            XPROP PASS, RTL and routed netlist
+====================  ==========================================================
+
+Decision: attempt 1 closes every group with 44 ps to spare, so attempts 2
+and 3 were not run. The register files' lead was not trimmed, no fence was
+used and the macros keep release 1.1's places. The grade is G1's layout,
+and no RTL change was needed.
+
+2.2 Power and static drop
+-------------------------
+
+Sign-off reads the power at the workload (test=workload, TT, func mode)
+and the static drop at 900 MHz against release 1.1's figures of run W8.
+
+=========================  ==============  ==============
+Figure                     Release 1.1     900 MHz grade
+=========================  ==============  ==============
+Total power                84.22 mW        88.06 mW
+Register files             62.14 mW        64.78 mW
+Rest of the block          22.08 mW        23.28 mW
+Clock network              5.67 mW         5.66 mW
+Leakage                    1.32 mW         1.32 mW
+Static drop, VSS           2.52% (17.7 mV) 2.63% (18.4 mV)
+Static drop, VDD           2.37% (16.6 mV) 2.47% (17.3 mV)
+=========================  ==============  ==============
+
+The register files' figure holds the 1.5 mW that the limits add for each
+of the ten macros. The worst drop lies at the second FIFO register file, as
+in release 1.1.
