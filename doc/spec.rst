@@ -810,4 +810,31 @@ unchanged, and sign-off checks this against release 1.0's routed layout
 (signoff/cte_eco.toml, [frozen]).
 
 `make signoff` and `make release` build release 1.0 and then the ECO, and
-sign off both. The hand-off views are the ECO's.
+sign off both, together with the 900 MHz grade of section 16.
+
+16 Release 1.2, the 900 MHz grade
+=================================
+
+Release 1.2 runs core_clk at 900 MHz (1,111 ps) with release 1.1's function
+and cycle behaviour, in release 1.1's outline and with its pins and pin
+order. Every other limit of this specification is kept: the corner, the
+uncertainty, insertion and skew, the absolute port budgets, the SLVT share,
+the static drop, the three rules, four messages per cycle and the 10 cycles
+from message to trigger line.
+
+The grade is built from release 1.1's patched copy (section 15) and has its
+own functional constraints (constraints/func_900.sdc), which differ from
+release 1.1's only in the period and the bound of the crossings and resets.
+Shift mode keeps its constraints. Synthesis runs at the new period, and the
+layout runs the stage scripts of release 1.0 into its own build folder, with
+an options file where it differs; at 900 MHz it sets none. The floorplan,
+pins, grid, macro places and tree method are release 1.0's. Sign-off
+(signoff/cte_900.toml) compares ports, pins, pin order and outline with
+release 1.1's routed layout.
+
+The paths below 65.4 ps at 850 MHz, their causes and the planned levers
+are in the record of the grade, with the trials. Resynthesis at the new
+period closed every group: the tracker loop, whose ECO cells had been its
+cause, gained about 135 ps, and the grade's worst setup path is the
+``evt_ready`` input (+44.3 ps at SS). The RTL is unchanged. The hand-off
+views are the grade's.
