@@ -14,6 +14,21 @@ cte,setup_slack_ns,0.03584
 cte,synth_cells,48467
 cte,timed_endpoints,50630
 cte,wire_length_um,543410
+cte_900,bench_msgs_per_cycle,4
+cte_900,bench_queue_drop_pct,0.163
+cte_900,cell_area_um2,9618.67
+cte_900,core_area_um2,21579.3
+cte_900,die_area_um2,22236.2
+cte_900,excepted_endpoints,34
+cte_900,exceptions,9
+cte_900,hold_slack_ns,0.007343
+cte_900,max_delays_ns,1.111
+cte_900,period_ns,1.111
+cte_900,power_mw,88.0575
+cte_900,setup_slack_ns,0.044336
+cte_900,synth_cells,48350
+cte_900,timed_endpoints,50630
+cte_900,wire_length_um,549773
 cte_eco,bench_msgs_per_cycle,4
 cte_eco,bench_queue_drop_pct,0.163
 cte_eco,cell_area_um2,9550.45
