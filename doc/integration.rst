@@ -16,28 +16,30 @@ chip.
 
 Ports, formats and registers are given in *Guingamp-CTE interface*. The
 sizes, budgets and floorplan are derived in *Guingamp-CTE specification*.
-The views describe release 1.1, a functional ECO on release 1.0's routed
-layout that changes only the tracker banks' update logic (*Guingamp-CTE
-interface*, section 3.5). For the neighbours nothing at the edge changes.
-Ports, pins, their layers, shapes and order, the outline, the macros and the
-clock tree are those of release 1.0: sign-off compares them with release
-1.0's layout (0 changes), and the pin tables of section 2, generated from
-release 1.0's abstract, pass their check against release 1.1's abstract.
-The timing views, parasitics and netlist are new, and their figures below
-are release 1.1's. Figures marked W8 come from run W8, a ``make signoff`` of
-commit adeb6ca from a clean checkout, figures marked R3 from the release run
-R3, and figures marked W7 from release 1.0's run W7 (commit 43bd395). Each
-holds for its layout only.
+The views describe release 1.2, the 900 MHz speed grade: release 1.1's
+function with core_clk at 1,111 ps, synthesized and laid out anew in release
+1.1's outline. For the neighbours nothing at the edge changes. Ports, pins,
+their layers, shapes and order and the outline are release 1.1's, which are
+release 1.0's: sign-off compares them with release 1.1's layout (0
+changes), and the pin tables of section 2, generated from release 1.0's
+abstract, pass their check against the grade's abstract. The cells, the
+clock tree, the timing views, the parasitics and the netlist are new, and
+section 3.4 gives what changes at 900 MHz. Figures marked W9 come from run
+W9, a ``make signoff`` of commit 761b02c from a clean checkout, which built
+and signed off releases 1.0, 1.1 and 1.2. Figures marked W8 are release
+1.1's and W7 release 1.0's. Each holds for its layout only.
 
 1 Hand-off views
 ================
 
-``make handoff`` writes the views below into build/handoff/, from the ECO's
-build folder (build/eco). The GDS is the layout of the final stage, after
-fill. Every other view is written from the
-database of the ECO stage, the last one before fill, because filler cells
-have no function. The two databases hold the same cells, pins and wiring
-apart from the fill.
+``make handoff`` writes the views below into build/handoff/, from the 900
+MHz grade's build folder (build/cte_900). The GDS is the layout of the final
+stage, after fill. Every other view is written from the database of the ECO
+stage, the last one before fill, because filler cells have no function. The
+two databases hold the same cells, pins and wiring apart from the fill.
+Release 1.1's views are written by the same target with ``HANDOFF_BUILD``,
+``HANDOFF_SDC``, ``HANDOFF_PERIOD_PS`` and ``HANDOFF_SPEF_DIR`` set to its
+build folder, constraints, period and parasitics.
 
 ================  ==========================================================  ===========================
 File              Contents                                                    Made from
@@ -48,7 +50,7 @@ cte.gds           routed layout with fill, merged with the kit's cell         fi
 cte.lef           abstract: outline, 557 pins (555 signal, VDD, VSS) and      ECO database
                   obstructions on M1 to M9, with the reserved M7 tracks open
 cte.v             routed netlist, without filler cells                        ECO database
-cte.sdc           functional mode constraints as applied to the routed        ECO database, func.sdc
+cte.sdc           functional mode constraints as applied to the routed        ECO database, func_900.sdc
                   block
 cte_shift.sdc     shift mode constraints as applied to the routed block,      ECO database, shift.sdc
                   written in a session of their own
@@ -764,12 +766,12 @@ The north edge has no pins.
 ----------
 
 Both clocks enter on the south edge on M7. The chip's timing must use the
-clocks below.
+clocks below. Releases 1.0 and 1.1 run core_clk at 1,176 ps (850 MHz).
 
 ============  ==========  =========================================  ===================
 Clock         Period ps   Source                                     Uncertainty ps
 ============  ==========  =========================================  ===================
-core_clk      1,176       chip clock shared with both neighbours     35 setup, 8 hold
+core_clk      1,111       chip clock shared with both neighbours     35 setup, 8 hold
 trig_clk      6,400       instrument backplane, asynchronous         35 setup, 8 hold
 both (shift)  10,000      one tester source for both, in phase       35 setup, 8 hold
 ============  ==========  =========================================  ===================
@@ -781,38 +783,38 @@ An external delay counts from the mean arrival of the clock at the block's
 registers, which the hand-off SDC gives as the clock pin of the register
 nearest that mean. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver
 and every output with 5 fF of load. The time left inside is the period less
-the external delay and the setup uncertainty. The minimum external delay is
+the external delay and the setup uncertainty. The budgets are absolute, so
+at 900 MHz the 65 ps comes off the inside. The minimum external delay is
 0 ps on every port, so hold is met for any neighbour whose data changes no
 earlier than the mean clock arrival, with the slack shown at FF. The budgets
-and the slack of release 1.0's run W7 are listed below, in functional mode
-unless stated. No path to or from a port passes through a cell that the ECO
-changed, and in W8 the ECO's worst output setup at SS (+238.8 ps,
-``trig_line``) and worst output hold at FF (+49.1 ps, ``bp_trig_out``) lie
-within 1.2 ps of W7's.
+and the slack of the grade in run W9 are listed below, in functional mode
+unless stated, with release 1.1's setup slack beside them (release 1.0's
+run W7, from which the ECO moved no port path by more than 1.2 ps).
 
-==========================================  ========  ===========  =========  ===============  ==============
-Ports                                       Clock     External ps  Inside ps  Setup slack ps   Hold slack ps
-                                                                              at SS (W7)       at FF (W7)
-==========================================  ========  ===========  =========  ===============  ==============
-lanes                                       core_clk  470 in       671        +444.9           +11.4
-``evt_ready``                               core_clk  470 in       671        +129.1           +20.3
-``evt_valid``, ``evt_data``                 core_clk  530 out      611        +315.8           +53.4
-``trig_line``                               core_clk  530 out      611        +237.6           +75.3
-``scan_in[0]`` to ``scan_in[6]``            core_clk  470 in       671        +440.3           +14.6
-``scan_out``                                core_clk  530 out      611        +303.3           +50.3
-``scan_in[7]``                              trig_clk  470 in       5,895      +5,716.7         +15.8
-``bp_trig_in``                              trig_clk  3,200 in     3,165      +3,000.5         +11.6
-``bp_trig_out``                             trig_clk  3,200 out    3,165      +3,012.9         +49.1
-``scan_in``, ``scan_out`` (shift)           both      3,000 each   6,965      +6,657.3         +14.6
-``core_rst_n``, ``trig_rst_n``              none      1,176 max    none       +344.8, +314.6   not checked
-==========================================  ========  ===========  =========  ===============  ==============
+==========================================  ========  ===========  =========  ==============  ===============  ==============
+Ports                                       Clock     External ps  Inside ps  Setup slack ps  Setup slack ps   Hold slack ps
+                                                                              at SS (W7)      at SS (W9)       at FF (W9)
+==========================================  ========  ===========  =========  ==============  ===============  ==============
+lanes                                       core_clk  470 in       606        +444.9          +391.1           +8.3
+``evt_ready``                               core_clk  470 in       606        +129.1          +44.3            +21.4
+``evt_valid``, ``evt_data``                 core_clk  530 out      546        +315.8          +237.5           +54.9
+``trig_line``                               core_clk  530 out      546        +237.6          +221.9           +84.8
+``scan_in[0]`` to ``scan_in[6]``            core_clk  470 in       606        +440.3          +366.6           +12.7
+``scan_out``                                core_clk  530 out      546        +303.3          +271.0           +55.6
+``scan_in[7]``                              trig_clk  470 in       5,895      +5,716.7        +5,728.3         +7.3
+``bp_trig_in``                              trig_clk  3,200 in     3,165      +3,000.5        +2,986.2         +13.6
+``bp_trig_out``                             trig_clk  3,200 out    3,165      +3,012.9        +2,980.3         +51.3
+``scan_in``, ``scan_out`` (shift)           both      3,000 each   6,965      +6,657.3        +6,690.0         +7.3
+``core_rst_n``, ``trig_rst_n``              none      1,111 max    none       +344.8, +314.6  +270.7, +237.9   not checked
+==========================================  ========  ===========  =========  ==============  ===============  ==============
 
 ``evt_ready`` is the one input without a flop at the port. It drives the
 load enable of the event output register and the read of the event FIFO
-within its 671 ps, so its setup slack is the least of the ports. The resets
-are asynchronous and reach only a two-flop synchronizer in each domain, so
-they are bounded to 1,176 ps from the pin and have no hold check.
-``scan_en`` is static, held at 0 in functional mode and at 1 in shift mode.
+within its 606 ps, so its setup slack is the least of the ports, and at 900
+MHz it is the block's worst setup path. The resets are asynchronous and
+reach only a two-flop synchronizer in each domain, so they are bounded to
+one core_clk period from the pin and have no hold check. ``scan_en`` is
+static, held at 0 in functional mode and at 1 in shift mode.
 
 3.3 core_clk at the chip's clock tree
 -------------------------------------
@@ -824,23 +826,45 @@ neighbours' registers are balanced against the block's registers, whose
 insertion from the pin is at most 350 ps with at most 80 ps of skew at every
 corner. The register files are clocked ahead of the registers on purpose,
 which covers most of their hold time on the write pins at FF. The clock
-report of run W8 on release 1.1's layout, on sign-off's parasitics of that
-layout, gave the figures below in ps from the ``core_clk`` pin. The tree is
-release 1.0's; its figures moved by up to 2.2 ps from W7's (284.6, 209.4 and
-168.2 ps of insertion) because the wiring beside it changed.
+report of run W9 on the grade's layout, on sign-off's parasitics of that
+layout, gave the figures below in ps from the ``core_clk`` pin. The grade's
+tree is built anew, so these figures replace release 1.1's.
 
-======  ===================  ===================  ==========
-Corner  Registers (W8)       Register files (W8)  Skew (W8)
-======  ===================  ===================  ==========
-SS      240.2 to 286.8       140.8 to 181.0       46.5
-TT      171.5 to 210.8       106.8 to 136.9       39.3
-FF      134.2 to 169.2       88.3 to 113.0        35.0
-======  ===================  ===================  ==========
+======  ===================  ===================  ==========  ===================
+Corner  Registers (W9)       Register files (W9)  Skew (W9)   Registers, release
+                                                              1.1 (W8)
+======  ===================  ===================  ==========  ===================
+SS      248.0 to 297.3       121.1 to 188.9       49.3        240.2 to 286.8
+TT      179.2 to 221.0       92.1 to 142.8        41.8        171.5 to 210.8
+FF      139.7 to 179.8       75.9 to 117.2        40.1        134.2 to 169.2
+======  ===================  ===================  ==========  ===================
 
 The chip should clock the decoder's and the controller's registers at the
 block's mean register arrival, which lies inside the range above and from
-which the port budgets of section 3.2 count. trig_clk has a tree of its own by the
-south edge, and its insertion lies inside the arcs of the backplane pins.
+which the port budgets of section 3.2 count. trig_clk has a tree of its own
+by the south edge, and its insertion lies inside the arcs of the backplane
+pins.
+
+3.4 What changes at 900 MHz
+---------------------------
+
+The edge of the block is release 1.1's, so the chip floorplan, the pin
+order and the routing to both neighbours stay. Three things change for the
+neighbours and the chip.
+
+* Port slack. Every core_clk port keeps setup and hold slack at 900 MHz
+  (section 3.2). ``evt_ready`` falls from +129.1 to +44.3 ps, so the
+  capture memory controller must keep to its 470 ps budget without margin
+  taken from the block. The lane inputs keep +391.1 ps and the outputs
+  +221.9 ps or more.
+* Clock insertion. The grade's registers sit at 297.3 ps at most at SS,
+  10.5 ps later than release 1.1's, with 49.3 ps of skew. The neighbours'
+  balance point is the block's mean register arrival, which the hand-off SDC
+  gives. Insertion and skew stay within 350 and 80 ps at every corner.
+* Power. At the workload (TT, func mode) the grade takes 88.06 mW against
+  release 1.1's 84.22 mW, of which the register files take 64.78 mW
+  against 62.14 mW. The static drop is 2.63% on VSS and 2.47% on VDD,
+  against 2.52% and 2.37%, within the 3% of each rail.
 
 4 Resets
 ========

@@ -6,62 +6,96 @@ core cycle, tracks the host-side and device-side state of 1,024 lines in eight
 SRAM banks, flags illegal transitions and back-invalidate snoop conflicts,
 matches 20 programmable conditions and runs an eight-state trigger program
 that drives eight trigger lines and a 128-bit event stream. It is a flat
-ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with ten register-file macros.
+ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with ten register-file macros,
+and release 1.2 is its 900 MHz speed grade in the same outline and pins.
 
 ![Layout of run W7: the ten register files, the ingress and match region to the west, the tracker banks between the macro rows, the FIFO and trigger domain to the east, and the clock wiring on M6 (horizontal) and M7 (vertical)](doc/layout.png)
 
-**Status: release 1.1 (functional ECO) and release 1.0 both SIGNOFF PASS,
-in release run R4 (`make release` of commit b05d66c, tagged `v1.1`), in R3
-(commit a34bf69) and in run W8 (`make signoff` from a clean checkout of
-commit adeb6ca).** W8
-rebuilt release 1.0 from its frozen sources with the same figures as run W7
-(runs/signoff.csv), then applied the ECO to release 1.0's routed database and
-signed it off: SIGNOFF PASS for both configurations (signoff/cte.toml, 28
-checks; signoff/cte_eco.toml, 29 with the frozen check), and every own check
-passed on both layouts. Release 1.1 records an outstanding MemInv, so that a
-host that resolves a BISnp meeting its own MemInv with BIConflict is no
-longer flagged on a legal link. The protocol model check passes every
-property with that host in every run (`make model` on commit ad45bd3), and
-CI passed on b05d66c from a clean clone with an empty HOME. The release run
-of both configurations is described under "Release 1.1", and what is open
-under "Open".
+**Status: release 1.2, the 900 MHz grade, SIGNOFF PASS in run W9, with
+releases 1.1 and 1.0 SIGNOFF PASS beside it.** W9 is `make signoff` from a
+clean checkout of commit 761b02c. It rebuilt release 1.0 and release 1.1
+(the functional ECO) with the figures recorded for them in W8, and built
+and signed off the grade: SIGNOFF PASS for all three configurations
+(signoff/cte.toml, signoff/cte_eco.toml and signoff/cte_900.toml), and every
+own check passed on all three layouts. The grade is release 1.1's function
+with core_clk at 900 MHz (1.111 ns), resynthesized and laid out anew in
+release 1.1's outline with its pins and pin order. CI (`.ci/run`, which
+calls `make test`) passed on 761b02c from a clean clone with an empty HOME
+in 17 min 35 s. The grade's release run is described under "Release 1.2
+(900 MHz grade)", and what is open under "Open".
 
 ## Targets and results
 
 Each target of the specification is listed with the figure of each release
-and the check that gave it. All figures come from run W8, `make signoff` of
-commit adeb6ca, which runs `signoff run` with `--record` for each
+and the check that gave it. All figures come from run W9, `make signoff` of
+commit 761b02c, which runs `signoff run` with `--record` for each
 configuration and then the own checks on each layout with that run's
-parasitics. Release 1.0's figures equal those of W7 (commit 43bd395). The
-recorded figures stand in runs/signoff.csv, runs/runs.rst lists every run,
-runs/closure.rst holds W7's record and runs/eco.rst the ECO's.
+parasitics. Release 1.0's and 1.1's figures equal those of W8 (commit
+adeb6ca) and W7. The recorded figures stand in runs/signoff.csv,
+runs/runs.rst lists every run, runs/closure.rst holds W7's record,
+runs/eco.rst the ECO's and runs/grade.rst the grade's.
 
-| Target | Limit | Release 1.0 (W8) | Release 1.1, ECO (W8) | Check |
-|---|---|---|---|---|
-| core_clk at SS (0.63 V, 100 C) | 850 MHz, setup slack >= 0 | +35.8 ps | +30.5 ps | sign-off |
-| Hold, functional and shift | >= 0 at SS, TT, FF | +9.2 ps (FF) | +9.9 ps (FF) | sign-off |
-| Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | in the SDC | constraints/ |
-| core_clk insertion | <= 350 ps | 284.6 / 209.4 / 168.2 ps (SS / TT / FF) | 286.8 / 210.8 / 169.2 ps | own clock report |
-| core_clk skew | <= 80 ps | 47.1 / 39.7 / 35.4 ps | 46.5 / 39.3 / 35.0 ps | same |
-| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | met | sign-off slack and clocks |
-| SLVT share | <= 35% of cells | 2.0% (1,212 of 59,259) | 2.1% (1,220 of 59,426) | own script |
-| Starting utilization | 52% | 52.2% on the frozen outline | same outline (frozen) | own floorplan check |
-| Die area (frozen outline) | 22,230 to 22,240 um2 | 22,236.19 um2 | 22,236.19 um2 | sign-off goals |
-| Static IR drop | <= 3% per rail | 2.52% VSS (17.7 mV) | 2.52% VSS (17.7 mV) | sign-off |
-| Manufacturability rules | 0 violations | 0 / 0 / 0 (627 nets, 18,235 cells, 734 tracks) | 0 / 0 / 0 (627 nets, 18,269 cells, 734 tracks) | own rule check |
-| DRC, LVS | no marker beyond a stock block's | 0, LVS 7 of 7 | 0, LVS 7 of 7 | sign-off |
-| Throughput | >= 3.98 messages per cycle | 4.00 | 4.00 | bench workload |
-| Queue drop, uniform addresses | about 0.13% (estimate) | 0.163% | 0.163% | bench drops |
-| Message to trigger line | <= 11 cycles | 10 for every message | 10 | specification, bench |
-| Cells | about 50,000 (ceiling 100,000) | 48,467 synthesized, 59,259 placed | 48,363 synthesized, 59,426 placed | sign-off |
-| ECO size | goals of signoff/cte_eco.toml | -- | 601 added, 434 removed, 35 resized, 3 moved, 1,816 nets rerouted | sign-off frozen and goals |
-| Frozen ports, pins, pin order, outline, clock tree | no change | -- | 0 changes | sign-off frozen |
-| Coverage | 90% of lines and branches | 99.7% / 98.7% | 99.7% / 98.7% | sign-off |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Protocol model check | every property | release 1.0 rows flag a legal link (INV_CONFLICT) | pass, six runs, longest 208 s | `make model` on ad45bd3, doc/model_check.rst |
+| Target | Limit | Release 1.0 (W9) | Release 1.1, ECO (W9) | Release 1.2, 900 MHz (W9) | Check |
+|---|---|---|---|---|---|
+| core_clk at SS (0.63 V, 100 C) | 850 MHz (1.0, 1.1), 900 MHz (1.2), setup slack >= 0 | +35.8 ps | +30.5 ps | +44.3 ps at 1.111 ns | sign-off |
+| Hold, functional and shift | >= 0 at SS, TT, FF | +9.2 ps (FF) | +9.9 ps (FF) | +7.3 ps (FF) | sign-off |
+| Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | in the SDC | in the SDC | constraints/ |
+| core_clk insertion | <= 350 ps | 284.6 / 209.4 / 168.2 ps (SS / TT / FF) | 286.8 / 210.8 / 169.2 ps | 297.3 / 221.0 / 179.8 ps | own clock report |
+| core_clk skew | <= 80 ps | 47.1 / 39.7 / 35.4 ps | 46.5 / 39.3 / 35.0 ps | 49.3 / 41.8 / 40.1 ps | same |
+| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | met | met, `evt_ready` +44.3 ps | sign-off slack and clocks |
+| SLVT share | <= 35% of cells | 2.0% (1,212 of 59,259) | 2.1% (1,220 of 59,426) | 2.9% (1,722 of 59,958) | own script |
+| Starting utilization | 52% | 52.2% on the frozen outline | same outline (frozen) | 52.2% on the same outline | own floorplan check |
+| Die area (frozen outline) | 22,230 to 22,240 um2 | 22,236.19 um2 | 22,236.19 um2 | 22,236.19 um2 | sign-off goals |
+| Power at the workload | none (recorded) | 84.14 mW | 84.22 mW (register files 62.14) | 88.06 mW (register files 64.78) | sign-off |
+| Static IR drop | <= 3% per rail | 2.52% VSS (17.7 mV) | 2.52% VSS (17.7 mV) | 2.63% VSS (18.4 mV) | sign-off |
+| Manufacturability rules | 0 violations | 0 / 0 / 0 (627 nets, 18,235 cells, 734 tracks) | 0 / 0 / 0 (627 nets, 18,269 cells, 734 tracks) | 0 / 0 / 0 (634 nets, 17,993 cells, 734 tracks) | own rule check |
+| DRC, LVS | no marker beyond a stock block's | 0, LVS 7 of 7 | 0, LVS 7 of 7 | 0, LVS 7 of 7 | sign-off |
+| Throughput | >= 3.98 messages per cycle | 4.00 | 4.00 | 4.00 | bench workload |
+| Queue drop, uniform addresses | about 0.13% (estimate) | 0.163% | 0.163% | 0.163% | bench drops |
+| Message to trigger line | <= 11 cycles | 10 for every message | 10 | 10 (release 1.1's RTL) | specification, bench |
+| Cells | about 50,000 (ceiling 100,000) | 48,467 synthesized, 59,259 placed | 48,363 synthesized, 59,426 placed | 48,350 synthesized, 59,958 placed | sign-off |
+| ECO size | goals of signoff/cte_eco.toml | -- | 601 added, 434 removed, 35 resized, 3 moved, 1,816 nets rerouted | -- (new layout) | sign-off frozen and goals |
+| Frozen edge | no change | -- | ports, pins, pin order, outline, clock tree: 0 changes against 1.0 | ports, pins, pin order, outline: 0 changes against 1.1 | sign-off frozen |
+| Coverage | 90% of lines and branches | 99.7% / 98.7% | 99.7% / 98.7% | 99.7% / 98.7% | sign-off |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Protocol model check | every property | release 1.0 rows flag a legal link (INV_CONFLICT) | pass, six runs, longest 208 s | release 1.1's rows | `make model` on ad45bd3, doc/model_check.rst |
 
 Figures that rest on the register files' timing are estimates, because the
 kit gives them a typical view only, derated by 10% at every corner.
+
+## Release 1.2 (900 MHz grade)
+
+Release 1.2 runs core_clk at 900 MHz (1.111 ns) in both neighbours' grade,
+with release 1.1's function and cycle behaviour, in release 1.1's outline
+and with its pins and pin order, so that the chip floorplan and both
+neighbours stay as they are. Every other limit is kept
+(signoff/cte_900.limits.toml). The grade is built from release 1.1's
+patched copy with constraints of its own (constraints/func_900.sdc, the
+same structure with the new period), synthesized at 1.111 ns and laid out
+by the flow's stage scripts into build/cte_900 (`make grade-final`; the
+options file flow/options/cte_900.tcl sets nothing). `make grade-signoff`
+builds and signs off the grade alone, and sign-off compares its ports,
+pins, pin order and outline with release 1.1's routed layout.
+
+Before the first layout run, the timing plan in runs/grade.rst listed every
+path group of release 1.1 under 65.4 ps of slack at 850 MHz (the tracker
+loop, 22 endpoints at +30.5 ps; the range compares, 96 at +35.9 ps; the
+sequencer, 3 at +59.1 ps), their causes and the levers for each. A fresh
+review of the plan (findings R36 to R43 in doc/design_review.rst) found that
+the register files' clock lead could not have closed banks 6 and 7 alone.
+The first attempt, resynthesis at the new period on release 1.1's floorplan
+and flow (trial G1), closed every group: the tracker loop, whose ECO cells
+were its cause at 850 MHz, gained about 135 ps, and the worst setup path is
+now the `evt_ready` input at +44.3 ps. No RTL change, lead trim, fence or
+macro move was needed. Hold is +7.3 ps at FF.
+
+The power at the workload is 88.06 mW against release 1.1's 84.22 mW, of
+which the register files take 64.78 mW against 62.14 mW, and the static
+drop is 2.63% against 2.52% (runs/grade.rst, section 2.2).
+doc/integration.rst, section 3.4, says what changes for the neighbours: the
+port slacks, the clock insertion and the power.
+
+![Release 1.2, the 900 MHz grade (run G1, the same layout as W9): release 1.1's outline, pins and macro places, with the grade's own cells and clock wiring on M6 and M7](doc/layout_900.png)
 
 ## Release 1.1
 
@@ -115,8 +149,10 @@ earlier release run, R1, of commit 1b4ef6a, which differs only in the
 protocol models and documents, gave the same result.
 
 The hand-off views are built by `make handoff` (after `make signoff` or
-`make release`) into build/handoff/, now from release 1.1's layout (release
-1.0's with `HANDOFF_BUILD=build/cte` and `HANDOFF_RTL` set to its sources): the GDS with fill, the LEF abstract,
+`make release`) into build/handoff/, now from the 900 MHz grade's layout
+(an earlier release's with `HANDOFF_BUILD`, `HANDOFF_RTL`, `HANDOFF_SDC`,
+`HANDOFF_PERIOD_PS` and `HANDOFF_SPEF_DIR` set to its build folder,
+sources, constraints, period and parasitics): the GDS with fill, the LEF abstract,
 Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner,
 the SDC of each mode (func and shift), and the report of the three
 manufacturability rules. `make check-views` compares the abstract with the
@@ -131,6 +167,14 @@ MemInv conflict, found afterwards, is what release 1.1 removes.
 
 ## Open
 
+* The 900 MHz grade closes with +44.3 ps of setup at SS on the `evt_ready`
+  input and +7.3 ps of hold at FF (`scan_in[7]` to the trigger reset
+  synchronizer); the lane inputs keep +8.3 ps of hold at FF. These are the
+  grade's thinnest margins (runs/grade.rst, section 2.1).
+* The grade keeps release 1.0's tree walk for the register files' clock
+  lead, which overshoots the 40 ps at FF in whole tree stages (45.4 to 87.4
+  ps). The plan's trim and its other levers (fences, macro moves) were not
+  needed and are untried (review findings R36 and R37).
 * Release 1.0 stays buildable and keeps its false flag: a host may answer a
   BISnp that meets its own outstanding MemInv with BIConflict, and in link
   order MemRdS, MemData, MemInv, BISnpInv, BIConflict, BIConflictAck,
@@ -184,16 +228,20 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the testbench of release 1.0 and, on the patched copy, of release
-1.1 (with its mutants), the flow through placement, the equivalence check of
-the placed netlist against the RTL, the floorplan and scan check, the scan
-shift and four-state simulations, and the early sign-off of the placed
-design. `make signoff` rebuilds release 1.0 from RTL to GDS, applies the ECO
-to its routed database, and runs the whole sign-off and the project's own
-checks on both layouts. `make release` does the same with the release bars
-and adds the hand-off views of release 1.1 and their checks. `make handoff`
-writes the views alone, and `make eco-source` writes the patched copy.
-`make model` runs the protocol model check (Debian package rumur) outside
-CI.
+1.1 (with its mutants), the 900 MHz grade's lock and design checks, the flow
+through placement, the equivalence check of the placed netlist against the
+RTL, the floorplan and scan check, the scan shift and four-state
+simulations, and the early sign-off of the placed design. The grade has
+release 1.1's function and bench, so the bench of release 1.1 is the
+grade's. `make signoff` rebuilds release 1.0 from RTL to GDS, applies the
+ECO to its routed database, builds the 900 MHz grade, and runs the whole
+sign-off and the project's own checks on all three layouts. `make
+grade-signoff` does this for the grade alone. `make release` does the same
+with the release bars and adds the hand-off views of the grade and their
+checks. `make handoff` writes the views alone (the grade's by default),
+`make eco-source` writes the patched copy and `make grade-final` the
+grade's layout. `make model` runs the protocol model check (Debian package
+rumur) outside CI.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 alone counts as sign-off, and the synthesis, layout, simulation and
@@ -215,4 +263,5 @@ result and is never committed.
 | [runs/closure.rst](runs/closure.rst) | closing runs of the tracker rule change, W7's worst paths |
 | [runs/release.rst](runs/release.rst) | release runs R1 to R4 |
 | [runs/eco.rst](runs/eco.rst) | functional ECO of release 1.1: estimate, trials, W8 |
+| [runs/grade.rst](runs/grade.rst) | 900 MHz grade, release 1.2: timing plan, trial G1, power and drop |
 | [eco/](eco) | patch series of release 1.1 |
