@@ -126,19 +126,19 @@ driver on every input, clocks included, 5 fF on every output, port delays of
 zero, the functional derates and no uncertainty. The view is timed as the
 one instance of a top of its own, as the chip will time it.
 
-At hand-off in release run R3, on release 1.1's layout and R3's
-parasitics, the checks gave the results below.
+At hand-off in release run R5 (commit dbeb6a4), on the grade's layout and
+R5's parasitics, the checks gave the results below.
 
 =====================  =======  ================================================================
-Target                 Result   Figures (R3)
+Target                 Result   Figures (R5)
 =====================  =======  ================================================================
 ``check-abstract``     pass     outline 188.028 x 118.260 um, 557 pins, 590 pin shapes
-``check-view-timing``  pass     36 figures at each corner, largest difference 1.75 ps (SS),
-                                1.64 ps (TT), 1.41 ps (FF)
+``check-view-timing``  pass     36 figures at each corner, largest difference 1.01 ps (SS),
+                                0.90 ps (TT), 0.68 ps (FF)
 ``check-netlist``      pass     equal to release 1.1's RTL, 10 register files compared at their
                                 pins
 ``check-pin-tables``   pass     555 signal pins, tables unchanged from release 1.0
-``check-rules``        pass     627 non-leaf clock nets, 18,269 padded cells, 734 tracks,
+``check-rules``        pass     634 non-leaf clock nets, 17,993 padded cells, 734 tracks,
                                 no violation
 =====================  =======  ================================================================
 
@@ -148,8 +148,8 @@ Target                 Result   Figures (R3)
 The following is not checked by the project or by sign-off.
 
 * The hand-off SDC files are written by the router from the constraints it
-  applied and are compared with nothing. Sign-off reads constraints/func.sdc
-  and constraints/shift.sdc itself.
+  applied and are compared with nothing. Sign-off reads the grade's
+  constraints/func_900.sdc and constraints/shift.sdc itself.
 * The abstract's obstructions, and the gaps cut into them over the reserved
   M7 tracks, are not compared with the layout. Only the outline and the pins
   are.

@@ -9,8 +9,9 @@ Guingamp-CTE release run
 Release 1.0 is commit f6cdc24. Its release run is R2 (section 2). R1, on
 an earlier commit with the same RTL, flow and constraints, came first. R3
 (section 3) is the first release run of release 1.0 and its functional
-ECO, release 1.1, together, and R4 (section 4) the release run of release
-1.1, commit b05d66c.
+ECO, release 1.1, together, R4 (section 4) the release run of release
+1.1, commit b05d66c, and R5 (section 5) the release run of release 1.2,
+the 900 MHz grade, commit dbeb6a4.
 
 1 R1: make release of 1b4ef6a
 =============================
@@ -169,3 +170,53 @@ same largest differences (1.75, 1.64 and 1.41 ps), and the size estimate
 gave R3's figures (128 cone outputs, 600 cells added, 430 removed). CI
 (``.ci/run``, which calls ``make test``) passed on b05d66c from a clean
 clone with an empty HOME in 20 minutes.
+
+5 R5: make release of dbeb6a4, release 1.2
+==========================================
+
+R5 is ``make release`` from a clean clone of commit dbeb6a4 with an empty
+build folder and an empty HOME. It rebuilt release 1.0, applied the ECO of
+release 1.1 to its routed database and built the 900 MHz grade, ran
+``signoff run --release`` on all three configurations, wrote the hand-off
+views from the grade's layout, and ran every own check on the three layouts
+and every view check on the grade's, each on R5's own parasitics. It took
+83 minutes, beside a CI run for the first 20. All three configurations gave
+SIGNOFF PASS, and each record comparison passed 17 of 17 items against
+runs/signoff.csv, so releases 1.0 and 1.1 repeat W8 and the grade repeats
+W9:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_msgs_per_cycle=4 bench_queue_drop_pct=0.163 synth_cells=48350
+            die_area_um2=22236 core_area_um2=21579 cell_area_um2=9618.7
+            wire_length_um=5.4977e+05 power_mw=88.057 period_ns=1.111
+            setup_slack_ns=0.044336 hold_slack_ns=0.007343 timed_endpoints=50630
+            exceptions=9 excepted_endpoints=34 max_delays_ns=1.111
+   SIGNOFF PASS cte_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   Releases 1.0, 1.1 (ECO) and 1.2 (900 MHz grade) of cte (logs in build/signoff/release_checks)
+   cte      signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   cte_eco  signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   cte_900  signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   all      layout             PASS  checksums of the layouts
+   cte      slvt-share         PASS  slvt_share_pct 2.0 (1212 of 59259 cells, limit 35%) PASS
+   cte_eco  slvt-share         PASS  slvt_share_pct 2.1 (1220 of 59426 cells, limit 35%) PASS
+   cte_900  handoff            PASS  RULES PASS
+   cte_900  slvt-share         PASS  slvt_share_pct 2.9 (1722 of 59958 cells, limit 35%) PASS
+   cte_900  check-abstract     PASS  ABSTRACT PASS
+   cte_900  check-view-timing  PASS  VIEW TIMING PASS: 36 figures at FF within 2.5 ps or 1%, largest difference 0.68 ps
+   cte_900  check-netlist      PASS
+   cte_900  check-pin-tables   PASS  PIN TABLES PASS: doc/integration.rst agrees with build/handoff/cte.lef
+
+Release 1.0 closed with 29 checks and release 1.1 with 30, as in R4. The
+rules, clock report, scan shift, four-state and floorplan checks passed on
+all three layouts (the excerpt above leaves those lines out). The view
+timing of the grade differed from the timer on the routed netlist by at
+most 1.01, 0.90 and 0.68 ps at SS, TT and FF, the abstract has the outline
+188.028 x 118.260 um and 557 pins, and the routed netlist was proven equal
+to release 1.1's RTL. The layouts of releases 1.0 and 1.1 have the same
+checksums as W8's, and the grade's the same as W9's. CI (``.ci/run``, which
+calls ``make test``) passed on dbeb6a4 from a clean clone with an empty
+HOME in 19 minutes 50 seconds. Commit dbeb6a4 is release 1.2, tagged
+``v1.2``.

@@ -11,7 +11,8 @@ and release 1.2 is its 900 MHz speed grade in the same outline and pins.
 
 ![Layout of run W7: the ten register files, the ingress and match region to the west, the tracker banks between the macro rows, the FIFO and trigger domain to the east, and the clock wiring on M6 (horizontal) and M7 (vertical)](doc/layout.png)
 
-**Status: release 1.2, the 900 MHz grade, SIGNOFF PASS in run W9, with
+**Status: release 1.2, the 900 MHz grade, SIGNOFF PASS in release run R5
+(`make release` of commit dbeb6a4, tagged `v1.2`) and in run W9, with
 releases 1.1 and 1.0 SIGNOFF PASS beside it.** W9 is `make signoff` from a
 clean checkout of commit 761b02c. It rebuilt release 1.0 and release 1.1
 (the functional ECO) with the figures recorded for them in W8, and built
@@ -20,9 +21,10 @@ and signed off the grade: SIGNOFF PASS for all three configurations
 own check passed on all three layouts. The grade is release 1.1's function
 with core_clk at 900 MHz (1.111 ns), resynthesized and laid out anew in
 release 1.1's outline with its pins and pin order. CI (`.ci/run`, which
-calls `make test`) passed on 761b02c from a clean clone with an empty HOME
-in 17 min 35 s. The grade's release run is described under "Release 1.2
-(900 MHz grade)", and what is open under "Open".
+calls `make test`) passed from a clean clone with an empty HOME on 761b02c
+in 17 min 35 s and on dbeb6a4 in 19 min 50 s. The grade's release run is
+described under "Release 1.2 (900 MHz grade)", and what is open under
+"Open".
 
 ## Targets and results
 
@@ -94,6 +96,18 @@ which the register files take 64.78 mW against 62.14 mW, and the static
 drop is 2.63% against 2.52% (runs/grade.rst, section 2.2).
 doc/integration.rst, section 3.4, says what changes for the neighbours: the
 port slacks, the clock insertion and the power.
+
+Release 1.2 is commit dbeb6a4, tagged `v1.2`. Its release run, R5, is
+`make release` from a clean clone of that commit with an empty build folder
+and an empty HOME. It rebuilt releases 1.0 and 1.1 and built the grade, ran
+`signoff run --release` on all three configurations, wrote the hand-off
+views from the grade's layout, and ran every own check on the three layouts
+and every view check on the grade's. All three gave SIGNOFF PASS (29, 30
+and 30 checks), every record comparison passed 17 of 17 against
+runs/signoff.csv, every own and view check passed, and the three layouts'
+checksums equal W8's and W9's (runs/release.rst, section 5). The largest
+view-timing difference was 1.01 ps. Later commits change only documents
+and the run records.
 
 ![Release 1.2, the 900 MHz grade (run G1, the same layout as W9): release 1.1's outline, pins and macro places, with the grade's own cells and clock wiring on M6 and M7](doc/layout_900.png)
 
@@ -175,6 +189,10 @@ MemInv conflict, found afterwards, is what release 1.1 removes.
   lead, which overshoots the 40 ps at FF in whole tree stages (45.4 to 87.4
   ps). The plan's trim and its other levers (fences, macro moves) were not
   needed and are untried (review findings R36 and R37).
+* The grade's constraints (constraints/func_900.sdc) are release 1.1's with
+  the period and the bound of the crossings and resets changed. Nothing
+  compares the two files, so a later change to one must be carried to the
+  other by hand.
 * Release 1.0 stays buildable and keeps its false flag: a host may answer a
   BISnp that meets its own outstanding MemInv with BIConflict, and in link
   order MemRdS, MemData, MemInv, BISnpInv, BIConflict, BIConflictAck,
