@@ -453,7 +453,7 @@ open items. The findings are listed below.
 
 The timing plan of the 900 MHz grade (record of the grade, section 1) was
 reviewed on the requirements, the plan and release 1.1's worst-path records
-and sign-off timing (run W8), before any sign-off of the grade. The review
+and sign-off timing (run W8), without sign-off figures of the grade. The review
 recounted the groups and found them right: 121 endpoints below 65.4 ps in
 three groups, and every family between 65.4 and 100 ps on the watched list.
 It found no cap that the plan breaks outright, and eight weaknesses, which

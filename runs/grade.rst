@@ -229,18 +229,29 @@ and no RTL change was needed.
 Sign-off reads the power at the workload (test=workload, TT, func mode)
 and the static drop at 900 MHz against release 1.1's figures of run W8.
 
-=========================  ==============  ==============
-Figure                     Release 1.1     900 MHz grade
-=========================  ==============  ==============
-Total power                84.22 mW        88.06 mW
-Register files             62.14 mW        64.78 mW
-Rest of the block          22.08 mW        23.28 mW
-Clock network              5.67 mW         5.66 mW
-Leakage                    1.32 mW         1.32 mW
-Static drop, VSS           2.52% (17.7 mV) 2.63% (18.4 mV)
-Static drop, VDD           2.37% (16.6 mV) 2.47% (17.3 mV)
-=========================  ==============  ==============
+=========================  ================  ================
+Figure                     Release 1.1       900 MHz grade
+=========================  ================  ================
+Total power                84.22 mW          88.06 mW
+Register files             62.14 mW          64.78 mW
+Rest of the block          22.08 mW          23.28 mW
+Clock network              5.67 mW           5.66 mW
+Leakage                    1.32 mW           1.32 mW
+Static drop, VSS           2.52% (17.7 mV)   2.63% (18.4 mV)
+Static drop, VDD           2.37% (16.6 mV)   2.47% (17.3 mV)
+=========================  ================  ================
 
 The register files' figure holds the 1.5 mW that the limits add for each
 of the ten macros. The worst drop lies at the second FIFO register file, as
 in release 1.1.
+
+2.3 Recorded runs
+-----------------
+
+W9 (``make signoff`` from a clean checkout of 761b02c) rebuilt the grade
+from committed files with the same routed DEF as G1 (the same checksum) and
+gave the same sign-off figures, SIGNOFF PASS with 29 checks, and recorded
+them in runs/signoff.csv. Releases 1.0 and 1.1 came out of the same run
+with W8's layouts and figures. R5 (``make release`` of dbeb6a4) repeated all
+three with the release bars and the record comparison (runs/release.rst,
+section 5).
