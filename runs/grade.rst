@@ -254,4 +254,7 @@ gave the same sign-off figures, SIGNOFF PASS with 29 checks, and recorded
 them in runs/signoff.csv. Releases 1.0 and 1.1 came out of the same run
 with W8's layouts and figures. R5 (``make release`` of dbeb6a4) repeated all
 three with the release bars and the record comparison (runs/release.rst,
-section 5).
+section 5). W10 (``make grade-signoff`` from a clean checkout of f8938e5)
+built the grade alone, with release 1.0 and its ECO for the frozen start,
+in 26 minutes, and gave SIGNOFF PASS with W9's figures, unchanged in
+runs/signoff.csv, and every own check passed.

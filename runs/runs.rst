@@ -47,6 +47,7 @@ R2     20        make release    +35.8   0      +9.2    0         0      9,534  
 G1     20        sign-off        +44.3   0      +7.3    0         0      9,619        900 MHz grade, resynthesis; closes, taken
 W9     20        make signoff    +44.3   0      +7.3    0         0      9,619        three SIGNOFF PASS; grade row, 1.0, 1.1 as W8
 R5     20        make release    +44.3   0      +7.3    0         0      9,619        release 1.2, dbeb6a4; all three equal W8, W9
+W10    20        grade-signoff   +44.3   0      +7.3    0         0      9,619        the grade alone, f8938e5; equals W9
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -70,9 +71,9 @@ partial. The records are:
 * grade.rst: the 900 MHz grade, release 1.2: its timing plan, the trial G1
   and its power and drop.
 
-For W2, C1, W3, W4 to W6, C2, W7 to W9, G1, R1, R2 and R5, "Area" is the sign-off figure of standard-cell
+For W2, C1, W3, W4 to W10, C2, G1, R1, R2 and R5, "Area" is the sign-off figure of standard-cell
 area in um2. W8's slack and area are the ECO's; its release 1.0 figures
-equal W7's. G1, W9 and R5's slack and area are the 900 MHz grade's, at 1,111 ps;
+equal W7's. G1, W9, W10 and R5's slack and area are the 900 MHz grade's, at 1,111 ps;
 W9's release 1.0 and 1.1 figures equal W8's. G1 is the full sign-off of the
 grade's first layout, built in the working build folder. T1 to T3 ran the ECO stage in build folders of their own, and
 their slack is the flow's own. I1 ran in a copy of the flow; its grid is the committed one.
