@@ -838,3 +838,156 @@ period closed every group: the tracker loop, whose ECO cells had been its
 cause, gained about 135 ps, and the grade's worst setup path is the
 ``evt_ready`` input (+44.3 ps at SS). The RTL is unchanged. The hand-off
 views are the grade's.
+
+17 Release 1.3, spare cells
+===========================
+
+Release 1.3 is the 900 MHz layout of release 1.2 with groups of spare cells
+added, so that a later logic fix can be made in the metal layers alone. Its
+function, clock, outline, pins and pin order are release 1.2's, and every
+limit of this specification is kept. The spares are unused logic: their
+inputs are tied and their outputs are open, apart from the spare flops,
+which are clocked and stitched into the scan chains.
+
+17.1 Insertion
+--------------
+
+The spares are inserted into release 1.2's routed database, ahead of its
+fill, with every release 1.2 cell locked in place. The routed layout is the
+one that was signed off, so each of its paths keeps its cells, places and
+most of its wires, and only the nets that the router moves for the new
+connections change. A fresh build with the spares placed first would move
+every cell and repeat the closure of the grade. Sign-off compares ports,
+pins, pin order, outline and placement with release 1.2's routed layout
+(signoff/cte_spare.toml, [frozen]).
+
+The spare stage places each group at its centre and legalizes the spares
+into the free sites beside it, with the padding rule applied, connects the
+ties, the clocks and the chains, and routes the new and changed nets
+incrementally. Setup below 10 ps and hold below 5 ps are repaired, as in the
+ECO stages, with release 1.2's cells locked. The fill and the views follow
+the release 1.0 scripts.
+
+17.2 Reach
+----------
+
+A fix that changes the logic of a path puts a spare on it, and the wire
+from the path to the spare and back is what the path loses. The delay below
+was computed at SS with the kit's Liberty for an RVT AO21x1, the commonest
+cell of the release 1.1 ECO, driving a detour of twice the distance plus one
+input pin (0.173 fF/um and 32 ohm/um, the platform's signal wire values).
+
+============  ==============  =============  ==================
+Distance um   Cell delay ps   Wire RC ps     Added by the wire
+============  ==============  =============  ==================
+0             36.5            0.0            0.0
+10            55.8            1.5            20.8
+15            65.7            3.1            32.3
+20            76.7            5.2            45.5
+25            87.8            8.0            59.3
+============  ==============  =============  ==================
+
+The thinnest families of the grade (*Guingamp-CTE 900 MHz speed grade*,
+section 2.1) are the ``evt_ready`` input to the FIFO counter at +44.3 ps and
+the range compares at +45.3 ps at SS. A fix there that replaces one cell of
+the path by a spare of the same strength pays the detour only. At 15 um it
+keeps 12.0 ps, which covers the difference between the flow's and
+sign-off's timers seen in the grade. The greatest distance from any cell to
+the centre of a spare group is therefore 15 um, Manhattan. A fix that adds a
+cell pays its 36.5 ps as well, 68.8 ps at 15 um, which fits the tracker loop
+(+104.0 ps), the sequencer (+81.1 ps) and every family above 69 ps, but not
+the two thinnest families. A fix there must replace a cell, or resize one.
+
+17.3 Groups
+-----------
+
+Groups are placed by the data flow first, and then wherever a cell is still
+out of reach.
+
+======================  ======  ================================================================
+Groups                  Count   Centre
+======================  ======  ================================================================
+Bank                    16      two for each bank, at the centres of the lower and upper half
+                                of its update-stage registers (message, kind, forwarding entry
+                                and result), beside its register file
+Ingress                 1       lane registers and port fields of the ingress
+Range compares          1       condition match registers
+Router                  1       queue entries
+Alignment               1       alignment stages between the banks and the class match
+Class match             1       class match registers
+Sequencer               1       sequencer registers
+FIFO                    1       event FIFO and output registers at the east edge
+Trigger domain          1       trig_clk registers at the south edge
+Reach                   about   each at the point of a 3 um grid, off the macros and their
+                        80      halos, that brings the most cells within reach, until every
+                                cell is within 14.5 um of a group centre
+======================  ======  ================================================================
+
+The groups for reach are planned at 14.5 um, so that a group's centre may
+move by its own legalization and still leave every cell within 15 um. The
+release 1.2 picture shows free sites over the whole core. Density in 10 um
+bins is 55 to 68% in the west region and in the band between the macro rows,
+25 to 65% beside the register files and 30 to 40% in the east region, and
+the corners hold almost no cells, so no group lacks room for its spares
+within a few micrometres of its centre.
+
+17.4 Mix and size
+-----------------
+
+The mix follows what fixes in this block are made of. The release 1.1 ECO
+added 600 cells, mostly inverters, AO21, AO32, AND3 to AND5, OR2, OA21,
+OA211, AO331, AO332, OA332 and a few AOI and OAI cells. The sample fix is
+one changed row of the transition table in every bank: RspSHitSE is also
+accepted while the device holds the line in M, and takes the device to S.
+Its trial synthesis (release 1.1's patched RTL with that row changed,
+synthesized at 1.111 ns and compared with release 1.2's routed netlist by
+the functional patch of section 15) changes 12 cone outputs in each bank,
+seven bank registers and five write data inputs of the register file, and
+adds 392 cells and removes 209, 49 added in each bank. The trial is kept in
+the build folder and is not part of the RTL.
+
+Each bank has two bank groups, which together give the sample fix a margin
+of two. A bank group holds 49 cells in the trial's types and shares, plus an
+AOI21, an XOR2 and a buffer. Every other group holds the small mix. All
+spares are RVT.
+
+============  ====================================================================  =======
+Group         Cells                                                                 Count
+============  ====================================================================  =======
+Bank          8 INVx1, 5 AO21x1, 5 AO32x1, 4 OR2x2, 3 OA332x1, 2 each of OR3x1,      52
+              AND2x2, OA211x2, AND5x1, AND3x1, OA331x1, OAI21x1 and OA21x2, 1 each
+              of AND4x1, NAND2x1, NOR2x1, AO331x1, AO332x1, AO221x1, OA33x2,
+              AO33x2, AOI21x1, XOR2x1 and BUFx2
+Small         2 INVx1, 1 each of BUFx2, NAND2x1, NOR2x1, AO21x1, OAI21x1, AO32x1    9
+              and XOR2x1
+Spare flops   SDFHx1, two for each scan chain, in the groups nearest most of the    16
+              chain's members
+============  ====================================================================  =======
+
+In the trial plan the 102 groups hold about 1,990 cells, tie cells
+included, and 178 um2. The starting utilization is 52.2% on the scan
+netlist without the spares and 53.0% with them, on the frozen core of
+21,579 um2.
+
+17.5 Connections
+----------------
+
+Every spare input is tied low by a TIELOx1 of its group, each driving at
+most 16 inputs, and every spare output is open. A spare flop is clocked by
+the nearest ungated leaf net of core_clk, so it is on the clock tree, and
+the clock report judges its insertion and skew with the other registers
+against 350 and 80 ps. Its D is tied low. It has no reset, because every
+register of the block resets synchronously through its D logic, which a fix
+builds from spare gates. It is stitched into its chain ahead of the
+nearest member of that chain: the member's scan input net feeds the spare,
+the spare's QN feeds the member, and its SE is the member's. Each chain
+grows by two flops, so the chains stay equal within one flop and chain 7
+keeps its order. The shift simulation and the floorplan check judge the
+spares with the rest of the chain.
+
+Every spare instance and tie net is named ``spare_GROUP_TYPE_N`` (ties
+``spare_GROUP_tie_N``), so that scripts find them by query and a later
+frozen comparison can name them with one pattern. The three rules apply to
+the spares as to every other cell: cells with six or more signal pins get
+one site of padding on each side at legalization, the new nets are leaf
+nets or signal nets, and the router keeps off the reserved M7 tracks.
