@@ -8,6 +8,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/spare.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -89,6 +90,10 @@ CHECK_SETTINGS.cte_900 := CHECK_BUILD=$(GRADE_DIR) NETLIST=$(GRADE_FINAL)/cte.v 
                           SCAN_CHAINS=$(GRADE_DIR)/scan_chains.txt FUNC_SDC=$(GRADE_SDC) \
                           SCAN_SIM_DIR=build/grade_scan_sim XPROP_DIR=build/grade_xprop SIM_RTL="$(ECO_RTL)" \
                           FLOORPLAN_START=$(GRADE_DIR)/scan_swap.def FLOORPLAN_PLACED=$(GRADE_DIR)/place.def
+CHECK_SETTINGS.cte_spare := CHECK_BUILD=$(SPARE_DIR) NETLIST=$(SPARE_FINAL)/cte.v \
+                          SCAN_CHAINS=$(SPARE_DIR)/scan_chains.txt FUNC_SDC=$(GRADE_SDC) \
+                          SCAN_SIM_DIR=build/spare_scan_sim XPROP_DIR=build/spare_xprop SIM_RTL="$(ECO_RTL)" \
+                          FLOORPLAN_START=$(GRADE_DIR)/scan_swap.def FLOORPLAN_PLACED=$(SPARE_FINAL)/cte.def
 
 # One configuration: sign-off with its record, then the own checks
 define signoff_config
@@ -120,9 +125,9 @@ define signoff_summary
 
 endef
 
-SIGNOFF_CONFIGS := cte cte_eco cte_900
+SIGNOFF_CONFIGS := cte cte_eco cte_900 cte_spare
 
-signoff: final eco-final grade-final
+signoff: final eco-final grade-final spare-source spare-final
 	rm -f $(SIGNOFF_OUT)/failed
 	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config)))
 	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_summary,$(config)))
@@ -137,5 +142,26 @@ grade-signoff: eco-final grade-final
 	$(call signoff_config,cte_900)
 	$(call signoff_summary,cte_900)
 	@[ ! -e $(SIGNOFF_OUT)/failed ]
+
+# Release 1.3 alone. Its frozen edge and places are compared with release
+# 1.2's routed layout, which is built too.
+.PHONY: spare-signoff spare-estimate
+
+spare-signoff: grade-final spare-source spare-final
+	rm -f $(SIGNOFF_OUT)/failed
+	$(call signoff_config,cte_spare)
+	$(call signoff_summary,cte_spare)
+	@[ ! -e $(SIGNOFF_OUT)/failed ]
+
+# Spares that the sample fix would take in each bank, its longest added
+# wire and the slack of its changed paths at SS on the stage's parasitics
+spare-estimate: $(SPARE_DIR)/reports/spare_estimate.rpt
+
+$(SPARE_DIR)/reports/spare_estimate.rpt: $(SPARE_DIR)/eco.odb $(SPARE_TRIAL)/reports/sample_fix.rpt scripts/spare_near.tcl
+	LAYOUT=$(SPARE_DIR)/eco.odb FIX_TCL=$(SPARE_TRIAL)/sample_fix.tcl SPEF=$(SPARE_DIR)/spare.spef \
+	  BUILD_DIR=$(SPARE_DIR) SDC=$(GRADE_SDC) REPORT=$@.tmp FLOW_THREADS=4 \
+	  $(LAYOUT) scripts/spare_near.tcl > $(SPARE_DIR)/logs/spare_estimate.log 2>&1 \
+	  || (tail -20 $(SPARE_DIR)/logs/spare_estimate.log; exit 1)
+	mv $@.tmp $@
 
 include flow/release.mk

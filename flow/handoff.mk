@@ -2,16 +2,19 @@
 # handoff.mk  Hand-off views of cte for chip integration
 # ===========================================================================
 
-# The views come from the 900 MHz grade's database, release 1.2. Release
-# 1.1's come from HANDOFF_BUILD = build/eco with its constraints and period
-# (HANDOFF_SDC = constraints/func.sdc, HANDOFF_PERIOD_PS = 1176 and its
-# sign-off parasitics).
+# The views come from release 1.3's database, the 900 MHz layout with its
+# spare cells. Release 1.2's come from HANDOFF_BUILD = build/cte_900 with
+# HANDOFF_SPEF_DIR = build/signoff/cte_900/parasitics, and release 1.1's
+# from build/eco with its constraints and period as well (HANDOFF_SDC =
+# constraints/func.sdc, HANDOFF_PERIOD_PS = 1176). HANDOFF_STAGES names the
+# synthesis stages of the netlist that the layout was built from.
 HANDOFF_DIR      ?= build/handoff
-HANDOFF_BUILD    ?= $(GRADE_DIR)
+HANDOFF_BUILD    ?= $(SPARE_DIR)
+HANDOFF_STAGES   ?= $(if $(filter $(SPARE_DIR),$(HANDOFF_BUILD)),$(GRADE_DIR),$(HANDOFF_BUILD))/stages
 HANDOFF_RTL      ?= $(ECO_RTL)
 HANDOFF_SDC      ?= $(GRADE_SDC)
 HANDOFF_PERIOD_PS ?= 1111
-HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/cte_900/parasitics
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/$(if $(filter $(SPARE_DIR),$(HANDOFF_BUILD)),cte_spare,$(if $(filter $(GRADE_DIR),$(HANDOFF_BUILD)),cte_900,cte_eco))/parasitics
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_SCRIPT   := flow/handoff.tcl
 HANDOFF_INPUTS   := $(HANDOFF_BUILD)/eco.odb $(HANDOFF_SCRIPT) $(STAGE_SETUP) $(BACKEND_SETUP) tools/tools.mk
@@ -111,7 +114,7 @@ check-abstract: $(ABSTRACT_LEF) $(ROUTED_DEF)
 # Routed netlist against the RTL, by the same job as the placed netlist
 check-netlist: $(HANDOFF_NETLIST)
 	MACROS="$(EQUIV_MACROS)" $(EQUIV_JOB) $(HANDOFF_DIR)/equiv $(HANDOFF_NETLIST) \
-	  $(HANDOFF_BUILD)/stages $(HANDOFF_RTL) $(MACRO_MODELS)
+	  $(HANDOFF_STAGES) $(HANDOFF_RTL) $(MACRO_MODELS)
 
 # Pin tables of the integration notes, generated from the abstract
 check-pin-tables: $(PIN_TABLE_SOURCE)
