@@ -871,32 +871,38 @@ the release 1.0 scripts.
 17.2 Reach
 ----------
 
-A fix that changes the logic of a path puts a spare on it, and the wire
-from the path to the spare and back is what the path loses. The delay below
-was computed at SS with the kit's Liberty for an RVT AO21x1, the commonest
-cell of the release 1.1 ECO, driving a detour of twice the distance plus one
-input pin (0.173 fF/um and 32 ohm/um, the platform's signal wire values).
+A fix that changes the logic of a path puts a spare on it. Where it
+replaces one cell of the path, the cell before the spare drives the wire
+out to it, the spare drives the wire back, and the next cell sees the
+spare's slower edge. The delay that this detour adds was computed at SS
+with the kit's Liberty on a chain of LVT AO21x1 cells, the commonest cell
+of the release 1.1 ECO, with 0.173 fF/um and 32 ohm/um (the platform's
+signal wire values), one input pin on each leg, and 5% added for OCV. The
+table below gives it for a spare of the path's own flavour and for an RVT
+spare in place of an LVT cell.
 
-============  ==============  =============  ==================
-Distance um   Cell delay ps   Wire RC ps     Added by the wire
-============  ==============  =============  ==================
-0             36.5            0.0            0.0
-10            55.8            1.5            20.8
-15            65.7            3.1            32.3
-20            76.7            5.2            45.5
-25            87.8            8.0            59.3
-============  ==============  =============  ==================
+============  ==================  ==================
+Distance um   LVT spare, ps       RVT spare, ps
+============  ==================  ==================
+5             12.9                14.6 + 8.7
+8             20.0                22.8 + 8.7
+10            24.8                28.4 + 8.7
+12            29.7                34.0 + 8.7
+15            36.8                42.0 + 8.7
+============  ==================  ==================
 
 The thinnest families of the grade (*Guingamp-CTE 900 MHz speed grade*,
 section 2.1) are the ``evt_ready`` input to the FIFO counter at +44.3 ps and
-the range compares at +45.3 ps at SS. A fix there that replaces one cell of
-the path by a spare of the same strength pays the detour only. At 15 um it
-keeps 12.0 ps, which covers the difference between the flow's and
-sign-off's timers seen in the grade. The greatest distance from any cell to
-the centre of a spare group is therefore 15 um, Manhattan. A fix that adds a
-cell pays its 36.5 ps as well, 68.8 ps at 15 um, which fits the tracker loop
-(+104.0 ps), the sequencer (+81.1 ps) and every family above 69 ps, but not
-the two thinnest families. A fix there must replace a cell, or resize one.
+the range compares at +45.3 ps at SS, by sign-off's timing. Their cells are
+LVT and RVT. Spares are therefore LVT, which the specification does not cap,
+and the greatest distance from any cell to the nearest spare of each type of
+the small mix (section 17.4) is 12 um, Manhattan. A replacement there then
+keeps 14.6 ps. A fix that adds an LVT AO21x1 at 12 um pays 56.1 ps in all
+(26.3 ps for the cell alone), which fits the sequencer (+81.1 ps), the
+tracker loop (+104.0 ps) and every family above about 66 ps, but not the two
+thinnest families, where a fix must replace a cell. The flow's timer, which
+has no reconvergence pessimism removal, reads these families about 11 ps
+lower than sign-off, so a metal-only stage is judged by sign-off.
 
 17.3 Groups
 -----------
@@ -918,18 +924,21 @@ Class match             1       class match registers
 Sequencer               1       sequencer registers
 FIFO                    1       event FIFO and output registers at the east edge
 Trigger domain          1       trig_clk registers at the south edge
-Reach                   about   each at the point of a 3 um grid, off the macros and their
-                        80      halos, that brings the most cells within reach, until every
-                                cell is within 14.5 um of a group centre
+Reach                   about   each at the point of a 2 um grid, off the macros and their
+                        155     halos, that brings the most cells out of reach within 10.5 um
+                                of its centre
 ======================  ======  ================================================================
 
-The groups for reach are planned at 14.5 um, so that a group's centre may
-move by its own legalization and still leave every cell within 15 um. The
-release 1.2 picture shows free sites over the whole core. Density in 10 um
-bins is 55 to 68% in the west region and in the band between the macro rows,
-25 to 65% beside the register files and 30 to 40% in the east region, and
-the corners hold almost no cells, so no group lacks room for its spares
-within a few micrometres of its centre.
+Reach is measured after the spares are legalized, from each cell to the
+nearest placed spare of each type of the small mix, by a Manhattan distance
+transform over bins of 0.5 um. Groups for reach are planned at 10.5 um from
+their centres, which leaves room for their own spread, and a round with a
+plan 1 um shorter follows for any cell still beyond 12 um. The release 1.2
+picture shows free sites over the whole core. Density in 10 um bins is 55 to
+68% in the west region and in the band between the macro rows, 25 to 65%
+beside the register files and 30 to 40% in the east region, and the corners
+hold almost no cells. A bank group beside its register file spreads over
+up to about 14 um, which the reach measurement takes into account.
 
 17.4 Mix and size
 -----------------
@@ -939,55 +948,64 @@ added 600 cells, mostly inverters, AO21, AO32, AND3 to AND5, OR2, OA21,
 OA211, AO331, AO332, OA332 and a few AOI and OAI cells. The sample fix is
 one changed row of the transition table in every bank: RspSHitSE is also
 accepted while the device holds the line in M, and takes the device to S.
-Its trial synthesis (release 1.1's patched RTL with that row changed,
-synthesized at 1.111 ns and compared with release 1.2's routed netlist by
-the functional patch of section 15) changes 12 cone outputs in each bank,
-seven bank registers and five write data inputs of the register file, and
-adds 392 cells and removes 209, 49 added in each bank. The trial is kept in
-the build folder and is not part of the RTL.
+Its trial synthesis (``make spare-trial``: release 1.1's patched RTL with
+that row changed, synthesized at 1.111 ns and compared with release 1.2's
+routed netlist by the functional patch of section 15) changes 12 cone
+outputs in each bank, seven bank registers and five write data inputs of
+the register file. It adds 392 cells and removes 209, between 46 and 53
+added in each bank. The trial stays in the build folder and is not part of
+the RTL.
 
-Each bank has two bank groups, which together give the sample fix a margin
-of two. A bank group holds 49 cells in the trial's types and shares, plus an
-AOI21, an XOR2 and a buffer. Every other group holds the small mix. All
-spares are RVT.
+Each bank has two bank groups. A bank group holds, for every type, the
+largest count that the sample fix takes in any one bank (89 cells in 26
+types), plus an XOR2 and a buffer, so that either group alone holds any
+bank's fix and the two give it a margin of two. Every other group holds the
+small mix. All spares are LVT.
 
 ============  ====================================================================  =======
 Group         Cells                                                                 Count
 ============  ====================================================================  =======
-Bank          8 INVx1, 5 AO21x1, 5 AO32x1, 4 OR2x2, 3 OA332x1, 2 each of OR3x1,      52
-              AND2x2, OA211x2, AND5x1, AND3x1, OA331x1, OAI21x1 and OA21x2, 1 each
-              of AND4x1, NAND2x1, NOR2x1, AO331x1, AO332x1, AO221x1, OA33x2,
-              AO33x2, AOI21x1, XOR2x1 and BUFx2
+Bank          11 INVx1, 8 AO21x1, 8 AO32x1, 6 OR2x2, 5 AND2x2, 5 OR3x1, 4 OA21x2,   91
+              3 each of AND3x1, AND5x1, AO332x1, NAND2x1, NOR2x1, OA211x2,
+              OA331x1, OA332x1 and OAI21x1, 2 each of AND4x1, AO221x1, AO331x1,
+              AO33x2 and OA33x2, 1 each of AOI21x1, OA222x2, OA22x2, OR4x1,
+              OR5x1, XOR2x1 and BUFx2
 Small         2 INVx1, 1 each of BUFx2, NAND2x1, NOR2x1, AO21x1, OAI21x1, AO32x1    9
               and XOR2x1
-Spare flops   SDFHx1, two for each scan chain, in the groups nearest most of the    16
-              chain's members
+Spare flops   SDFHx1, four for each scan chain, in data flow groups with at least   32
+              20 of the chain's members within 10 um first, then in the groups
+              nearest most of its members
 ============  ====================================================================  =======
 
-In the trial plan the 102 groups hold about 1,990 cells, tie cells
-included, and 178 um2. The starting utilization is 52.2% on the scan
-netlist without the spares and 53.0% with them, on the frozen core of
-21,579 um2.
+In the trial of the stage the 179 groups hold 3,649 cells, tie cells
+included, and 328 um2, 1.5% of the frozen core of 21,579 um2 and 3.4% of
+the cell area. The starting utilization is 52.2% on the scan netlist without
+the spares, as the floorplan check judges it, and 53.7% with them. The
+outline is frozen, so the spares take free sites and leave the outline and
+the starting figure of the specification as they were.
 
 17.5 Connections
 ----------------
 
 Every spare input is tied low by a TIELOx1 of its group, each driving at
-most 16 inputs, and every spare output is open. A spare flop is clocked by
-the nearest ungated leaf net of core_clk, so it is on the clock tree, and
-the clock report judges its insertion and skew with the other registers
-against 350 and 80 ps. Its D is tied low. It has no reset, because every
-register of the block resets synchronously through its D logic, which a fix
-builds from spare gates. It is stitched into its chain ahead of the
-nearest member of that chain: the member's scan input net feeds the spare,
-the spare's QN feeds the member, and its SE is the member's. Each chain
-grows by two flops, so the chains stay equal within one flop and chain 7
-keeps its order. The shift simulation and the floorplan check judge the
-spares with the rest of the chain.
+most 16 inputs, and every spare output is open. A spare flop is stitched
+into its chain ahead of the nearest member of that chain that an ungated
+leaf of core_clk clocks, and is clocked by that leaf, so it is on the clock
+tree and the clock report judges its insertion and skew with the other
+registers against 350 and 80 ps. The member's scan input net feeds the
+spare, the spare's QN feeds the member, and its SE is the member's, so both
+new links see the skew of one leaf. Its D is tied low. It has no reset,
+because every register of the block resets synchronously through its D
+logic, which a fix builds from spare gates. Each chain grows by four flops,
+so the chains stay equal within one flop. Chain 7 takes its spares only
+among its core_clk flops behind the lockup latch, so its order of trig_clk
+flops, latch and core_clk flops stays. The shift simulation and the
+floorplan check judge the spares with the rest of the chain.
 
-Every spare instance and tie net is named ``spare_GROUP_TYPE_N`` (ties
-``spare_GROUP_tie_N``), so that scripts find them by query and a later
-frozen comparison can name them with one pattern. The three rules apply to
-the spares as to every other cell: cells with six or more signal pins get
-one site of padding on each side at legalization, the new nets are leaf
-nets or signal nets, and the router keeps off the reserved M7 tracks.
+Every spare instance is named ``spare_GROUP_TYPE_N`` (ties
+``spare_GROUP_tie_N``, their nets ``spare_GROUP_tie_N_net``), so that scripts
+find them by query and a later frozen comparison can name them with one
+pattern. The three rules apply to the spares as to every other cell: cells
+with six or more signal pins get one site of padding on each side at
+legalization, the new nets are leaf nets or signal nets, and the router
+keeps off the reserved M7 tracks.
