@@ -42,9 +42,12 @@ eco-bench: eco-source
 	$(SIGNOFF) run signoff/cte_eco.toml --only coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-mutants
 
 # The 900 MHz grade has release 1.1's function and bench, which eco-bench
-# runs; its own lock and design description are checked here.
+# runs; its own lock and design description are checked here. Release 1.3
+# has the grade's design description and bench, and its layout needs the
+# grade's routed database, so CI only reads its configuration.
 grade-check: grade-source
 	$(SIGNOFF) run signoff/cte_900.toml --only lock,design --out $(SIGNOFF_OUT)/ci-grade
+	$(SIGNOFF) validate signoff/cte_spare.toml
 
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early

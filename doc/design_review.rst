@@ -538,3 +538,109 @@ later attempts of the plan were not needed.
      - Every bar is judged by the full sign-off run and the own checks. No
        fence was used.
      - G1, full sign-off and own checks
+
+6 Review of the spare plan
+==========================
+
+The plan of release 1.3's spare cells (specification, section 17, as first
+written) was reviewed on the requirements, the plan and the record of the
+900 MHz grade, with the sample fix's estimate. The reviewer recomputed the
+reach table and the mix and found ten weaknesses, which are listed below
+with the run that answers each. The plan was revised before trial U3 (LVT
+spares, 12 um to each type, bank groups from the largest count in any bank,
+four flops for each chain), and U3 is release 1.3's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Answer
+     - Run
+   * - R44
+     - The reach table puts both legs of the detour on the spare and leaves
+       out the slower edge at the next cell. A swap 15 um away costs about
+       44 ps, which leaves nothing on the ``evt_ready`` family (+44.3 ps)
+       or the range compares (+45.3 ps), and an RVT spare in place of an
+       LVT cell costs 9 to 18 ps more.
+     - high
+     - The table was recomputed on a chain of three cells with both legs,
+       the next cell's edge and 5% OCV. Spares are LVT and the reach is
+       12 um, where a swap costs 29.7 ps and keeps 14.6 ps on the thinnest
+       family. An added cell fits only families above about 66 ps.
+     - Specification 17.2, U3
+   * - R45
+     - Reach to a group centre ignores the group's spread: a spare can lie
+       3 um or more beyond the centre.
+     - high
+     - Reach is measured after legalization from every cell to the nearest
+       placed spare of each type of the small mix. U3 ends at 12.0 um after
+       two rounds.
+     - U3 stage log
+   * - R46
+     - With the spares the starting utilization is 53.0%, outside the
+       specification's 52%.
+     - high
+     - The figure is the scan netlist's, which the floorplan check judges
+       at 52.2%. The outline is frozen and the spares take free sites. The
+       figure with them (53.7% after the revision) is stated beside it.
+     - W11 floorplan check
+   * - R47
+     - The bank mix does not hold the sample fix: four of its types are
+       missing, some bank needs more of a type than a group holds, and ten
+       of its cells are LVT or SLVT. The fix was not timed on the spares.
+     - medium
+     - A bank group holds the largest count of each of the fix's 26 types
+       in any bank, so either group alone holds any bank's fix. The
+       estimate finds a spare for all 392 cells, and every bank keeps at
+       least +43.2 ps at SS by the flow's timer.
+     - U3, ``make spare-estimate``
+   * - R48
+     - Sixteen spare flops cover at most 40% of the core within reach, and
+       they follow the chains rather than where fixes are likely.
+     - medium
+     - 32 flops, four for each chain, data flow groups first: 11 sit in
+       bank groups and 6 in unit groups. A fix that adds a register far
+       from them still pays the detour on D and Q, which stays open.
+     - U3 stage report
+   * - R49
+     - Chain 7's order can break if a spare goes among its trig_clk flops,
+       and the new links need shift-mode hold at FF.
+     - medium
+     - Chain 7 takes spares only among its core_clk flops behind the
+       lockup latch. The floorplan check reads trig_clk x29, latch x1,
+       core_clk x1484, and hold in shift mode at FF is +5.7 ps.
+     - W11 floorplan check, sign-off slack
+   * - R50
+     - Spares with fewer than six pins can land flush against a locked
+       cell that needs padding.
+     - medium
+     - The padding rule is set by master for every cell before each
+       legalization, locked ones included, and the rule check finds 0
+       violations.
+     - W11 rule check
+   * - R51
+     - The spares push local density past 60% where the thinnest families
+       route.
+     - medium
+     - Bins over 60% rose from 31 to 41 and the fullest from 71.5 to 74.9%.
+       Routing left no violation and setup at SS is +43.6 ps, still on
+       ``evt_ready``.
+     - U3, V2
+   * - R52
+     - Repair cells would not carry the spare prefix, refill changes the
+       fill against release 1.2, and a spare's scan input loads a
+       functional QN net.
+     - medium
+     - No repair was needed. The frozen check finds 0 changes of placement
+       with the refill. The added load is in sign-off's timing.
+     - V2 frozen and slack
+   * - R53
+     - The tied D pins may leave unconstrained endpoints, the equivalence
+       check may refuse the extra flops, and the drop is not re-measured.
+     - low
+     - Sign-off's constrained, equivalence and RTL checks pass with the
+       spares, and its drop is 2.63% on VSS as in release 1.2.
+     - V2

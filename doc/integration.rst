@@ -16,28 +16,33 @@ chip.
 
 Ports, formats and registers are given in *Guingamp-CTE interface*. The
 sizes, budgets and floorplan are derived in *Guingamp-CTE specification*.
-The views describe release 1.2, the 900 MHz speed grade: release 1.1's
-function with core_clk at 1,111 ps, synthesized and laid out anew in release
-1.1's outline. For the neighbours nothing at the edge changes. Ports, pins,
-their layers, shapes and order and the outline are release 1.1's, which are
-release 1.0's: sign-off compares them with release 1.1's layout (0
-changes), and the pin tables of section 2, generated from release 1.0's
-abstract, pass their check against the grade's abstract. The cells, the
-clock tree, the timing views, the parasitics and the netlist are new, and
-section 3.4 gives what changes at 900 MHz. Figures marked W9 come from run
-W9, a ``make signoff`` of commit 761b02c from a clean checkout, which built
-and signed off releases 1.0, 1.1 and 1.2. Figures marked W8 are release
-1.1's and W7 release 1.0's. Each holds for its layout only.
+The views describe release 1.3: release 1.2, the 900 MHz speed grade, with
+groups of spare cells added in its free sites for later metal-only fixes
+(section 7). Release 1.2 is release 1.1's function with core_clk at 1,111
+ps, synthesized and laid out anew in release 1.1's outline. For the
+neighbours nothing at the edge changes. Ports, pins, their layers, shapes
+and order and the outline are release 1.1's, which are release 1.0's:
+sign-off compares them with release 1.1's layout for release 1.2 and with
+release 1.2's for release 1.3 (0 changes each), and the pin tables of
+section 2, generated from release 1.0's abstract, pass their check against
+the abstract of the release. Release 1.3 keeps every cell of release 1.2 in
+place as well. Section 3.4 gives what changes at 900 MHz, and section 3.5
+what the spare cells change. Figures marked W9 come from run W9, a ``make
+signoff`` of commit 761b02c from a clean checkout, which built and signed
+off releases 1.0, 1.1 and 1.2, and figures marked W11 from release 1.3's
+sign-off run. Figures marked W8 are release 1.1's and W7 release 1.0's. Each
+holds for its layout only.
 
 1 Hand-off views
 ================
 
-``make handoff`` writes the views below into build/handoff/, from the 900
-MHz grade's build folder (build/cte_900). The GDS is the layout of the final
+``make handoff`` writes the views below into build/handoff/, from release
+1.3's build folder (build/cte_spare). The GDS is the layout of the final
 stage, after fill. Every other view is written from the database of the ECO
 stage, the last one before fill, because filler cells have no function. The
 two databases hold the same cells, pins and wiring apart from the fill.
-Release 1.1's views are written by the same target with ``HANDOFF_BUILD``,
+Release 1.2's views are written by the same target with ``HANDOFF_BUILD``
+set to build/cte_900, and release 1.1's with ``HANDOFF_BUILD``,
 ``HANDOFF_SDC``, ``HANDOFF_PERIOD_PS`` and ``HANDOFF_SPEF_DIR`` set to its
 build folder, constraints, period and parasitics.
 
@@ -866,6 +871,23 @@ neighbours and the chip.
   against 62.14 mW. The static drop is 2.63% on VSS and 2.47% on VDD,
   against 2.52% and 2.37%, within the 3% of each rail.
 
+3.5 What the spare cells change
+-------------------------------
+
+Release 1.3 keeps release 1.2's edge, cells and places, so the chip sees
+the same block apart from small changes of timing on the nets that the
+spares' wiring moved (W11 against W9).
+
+* Port slack. ``evt_ready`` keeps +43.6 ps of setup at SS (+44.3 ps in
+  release 1.2). Hold at FF on the lane inputs falls to +5.7 ps
+  (``lane3_msg[84]``, +8.3 ps before). The leaf that clocks its register
+  also clocks a spare flop now, and its net was routed again.
+* Clock insertion. The registers sit at 297.3 / 221.0 / 179.9 ps at SS, TT
+  and FF with 48.3 / 41.9 / 40.2 ps of skew, within 0.1 ps and 1.0 ps of
+  release 1.2's.
+* Power. 88.13 mW at the workload against 88.06 mW, with 3 uW more leakage.
+  The static drop stays at 2.63% on VSS and 2.47% on VDD.
+
 4 Resets
 ========
 
@@ -1008,6 +1030,11 @@ Chain  Flops (W7)          Clock               ``scan_out`` (W7)
 7      1,509 and a latch   trig_clk, core_clk  inverted
 =====  ==================  ==================  ==================
 
+Release 1.3 adds four spare flops to each chain (section 7). Its chains 0 to
+5 hold 1,514 flops and chains 6 and 7 hold 1,513, with the same polarity at
+``scan_out`` as in the table, and chain 7 holds 1,484 core_clk flops behind
+its latch.
+
 Chain 7 starts with the trigger domain: ``scan_in[7]``, 29 trig_clk
 flops, the ``DLLx1`` lockup latch ``scan_lockup_trig_core``, then
 1,480 core_clk flops to ``scan_out[7]``. Every scan output is
@@ -1025,7 +1052,43 @@ core_clk flops. The crossings between the two clock trees kept at least
 +27.9 ps of hold slack at FF. The scan ports themselves had the slack of
 section 3.2.
 
-7 What is not signed off
+7 Spare cells
+=============
+
+Release 1.3 holds 2,955 spare cells and 694 tie cells in 179 groups, 328.4
+um2 in all, so that a logic fix inside the block can be made in the metal
+layers alone, with the base layers of release 1.3 kept. Every spare is LVT,
+every input of a spare logic cell is tied low by a ``TIELOx1`` of its group
+(16 inputs at most for each tie cell), and every output is open. Each cell of
+the block lies within 12 um (Manhattan) of a spare of each type of the small
+mix. The groups, by region, are given below (*Guingamp-CTE specification*,
+section 17).
+
+=========  =======  ======  ======  ======  ===================================================
+Region     Groups   Spares  Flops   Ties    Groups
+=========  =======  ======  ======  ======  ===================================================
+west       56       504     12      124     ingress, range compares and 54 groups for reach
+bank       80       2,032   13      477     16 bank groups (two beside each register file, 91
+                                            cells each), router, alignment, class match,
+                                            sequencer and 60 groups for reach
+east       43       387     7       93      FIFO, trigger domain and 41 groups for reach
+=========  =======  ======  ======  ======  ===================================================
+
+A group for reach holds 2 INVx1 and one each of BUFx2, NAND2x1, NOR2x1,
+AO21x1, OAI21x1, AO32x1 and XOR2x1. A bank group holds the largest count of
+each cell type that a changed row of the transition table takes in any one
+bank, in 28 types, so either group of a bank holds that bank's fix. The 32
+spare flops (``SDFHx1``) are on the ungated core_clk leaf of the chain
+member that each precedes, with D tied low and no reset, and they are part
+of the scan chains (section 6). A fix that uses one takes its D from spare
+logic and leaves it in its chain.
+
+Every spare is named ``spare_GROUP_TYPE_N`` and every tie cell
+``spare_GROUP_tie_N``. A fix is made on the block's own database and handed
+off as a new GDS, netlist and set of views, with the ports, the pins and the
+base layers unchanged, so the chip's base masks stay as they are.
+
+8 What is not signed off
 ========================
 
 The register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have no

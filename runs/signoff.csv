@@ -44,3 +44,18 @@ cte_eco,setup_slack_ns,0.030548
 cte_eco,synth_cells,48363
 cte_eco,timed_endpoints,50630
 cte_eco,wire_length_um,551950
+cte_spare,bench_msgs_per_cycle,4
+cte_spare,bench_queue_drop_pct,0.163
+cte_spare,cell_area_um2,9947.09
+cte_spare,core_area_um2,21579.3
+cte_spare,die_area_um2,22236.2
+cte_spare,excepted_endpoints,34
+cte_spare,exceptions,9
+cte_spare,hold_slack_ns,0.0057
+cte_spare,max_delays_ns,1.111
+cte_spare,period_ns,1.111
+cte_spare,power_mw,88.1345
+cte_spare,setup_slack_ns,0.043608
+cte_spare,synth_cells,48350
+cte_spare,timed_endpoints,50694
+cte_spare,wire_length_um,555524
