@@ -6,64 +6,103 @@ core cycle, tracks the host-side and device-side state of 1,024 lines in eight
 SRAM banks, flags illegal transitions and back-invalidate snoop conflicts,
 matches 20 programmable conditions and runs an eight-state trigger program
 that drives eight trigger lines and a 128-bit event stream. It is a flat
-ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with ten register-file macros,
-and release 1.2 is its 900 MHz speed grade in the same outline and pins.
+ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with ten register-file macros.
+Release 1.2 is its 900 MHz speed grade in the same outline and pins, and
+release 1.3 is that layout with spare cells for later metal-only fixes.
 
 ![Layout of run W7: the ten register files, the ingress and match region to the west, the tracker banks between the macro rows, the FIFO and trigger domain to the east, and the clock wiring on M6 (horizontal) and M7 (vertical)](doc/layout.png)
 
-**Status: release 1.2, the 900 MHz grade, SIGNOFF PASS in release run R5
-(`make release` of commit dbeb6a4, tagged `v1.2`) and in run W9, with
-releases 1.1 and 1.0 SIGNOFF PASS beside it.** W9 is `make signoff` from a
-clean checkout of commit 761b02c. It rebuilt release 1.0 and release 1.1
-(the functional ECO) with the figures recorded for them in W8, and built
-and signed off the grade: SIGNOFF PASS for all three configurations
-(signoff/cte.toml, signoff/cte_eco.toml and signoff/cte_900.toml), and every
-own check passed on all three layouts. The grade is release 1.1's function
-with core_clk at 900 MHz (1.111 ns), resynthesized and laid out anew in
-release 1.1's outline with its pins and pin order. CI (`.ci/run`, which
-calls `make test`) passed from a clean clone with an empty HOME on 761b02c
-in 17 min 35 s and on dbeb6a4 in 19 min 50 s. The grade's release run is
-described under "Release 1.2 (900 MHz grade)", and what is open under
-"Open".
+**Status: release 1.3, the 900 MHz layout with spare cells, SIGNOFF PASS in
+run W11 (`make spare-signoff` in the working build folder, on the sources
+of commit 9961278), with every own check passing on its layout.** Its release
+run from a clean clone is described under "Release 1.3 (spare cells)".
+Release 1.2, the 900 MHz grade, is SIGNOFF PASS in release run R5 (`make
+release` of commit dbeb6a4, tagged `v1.2`) and in run W9, with releases 1.1
+and 1.0 SIGNOFF PASS beside it. W9 is `make signoff` from a clean checkout
+of commit 761b02c. It rebuilt release 1.0 and release 1.1 (the functional
+ECO) with the figures recorded for them in W8, and built and signed off the
+grade: SIGNOFF PASS for signoff/cte.toml, signoff/cte_eco.toml and
+signoff/cte_900.toml, and every own check passed on all three layouts. CI
+(`.ci/run`, which calls `make test`) passed from a clean clone with an
+empty HOME on 761b02c in 17 min 35 s and on dbeb6a4 in 19 min 50 s. What is
+open is listed under "Open".
 
 ## Targets and results
 
 Each target of the specification is listed with the figure of each release
-and the check that gave it. All figures come from run W9, `make signoff` of
-commit 761b02c, which runs `signoff run` with `--record` for each
-configuration and then the own checks on each layout with that run's
+and the check that gave it. Releases 1.0 to 1.2 come from run W9, `make
+signoff` of commit 761b02c, which runs `signoff run` with `--record` for
+each configuration and then the own checks on each layout with that run's
 parasitics. Release 1.0's and 1.1's figures equal those of W8 (commit
-adeb6ca) and W7. The recorded figures stand in runs/signoff.csv,
-runs/runs.rst lists every run, runs/closure.rst holds W7's record,
-runs/eco.rst the ECO's and runs/grade.rst the grade's.
+adeb6ca) and W7. Release 1.3's come from run W11, `make spare-signoff`,
+which does the same for signoff/cte_spare.toml. The recorded figures stand
+in runs/signoff.csv, runs/runs.rst lists every run, runs/closure.rst holds
+W7's record, runs/eco.rst the ECO's, runs/grade.rst the grade's and
+runs/spare.rst release 1.3's.
 
-| Target | Limit | Release 1.0 (W9) | Release 1.1, ECO (W9) | Release 1.2, 900 MHz (W9) | Check |
-|---|---|---|---|---|---|
-| core_clk at SS (0.63 V, 100 C) | 850 MHz (1.0, 1.1), 900 MHz (1.2), setup slack >= 0 | +35.8 ps | +30.5 ps | +44.3 ps at 1.111 ns | sign-off |
-| Hold, functional and shift | >= 0 at SS, TT, FF | +9.2 ps (FF) | +9.9 ps (FF) | +7.3 ps (FF) | sign-off |
-| Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | in the SDC | in the SDC | constraints/ |
-| core_clk insertion | <= 350 ps | 284.6 / 209.4 / 168.2 ps (SS / TT / FF) | 286.8 / 210.8 / 169.2 ps | 297.3 / 221.0 / 179.8 ps | own clock report |
-| core_clk skew | <= 80 ps | 47.1 / 39.7 / 35.4 ps | 46.5 / 39.3 / 35.0 ps | 49.3 / 41.8 / 40.1 ps | same |
-| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | met | met, `evt_ready` +44.3 ps | sign-off slack and clocks |
-| SLVT share | <= 35% of cells | 2.0% (1,212 of 59,259) | 2.1% (1,220 of 59,426) | 2.9% (1,722 of 59,958) | own script |
-| Starting utilization | 52% | 52.2% on the frozen outline | same outline (frozen) | 52.2% on the same outline | own floorplan check |
-| Die area (frozen outline) | 22,230 to 22,240 um2 | 22,236.19 um2 | 22,236.19 um2 | 22,236.19 um2 | sign-off goals |
-| Power at the workload | none (recorded) | 84.14 mW | 84.22 mW (register files 62.14) | 88.06 mW (register files 64.78) | sign-off |
-| Static IR drop | <= 3% per rail | 2.52% VSS (17.7 mV) | 2.52% VSS (17.7 mV) | 2.63% VSS (18.4 mV) | sign-off |
-| Manufacturability rules | 0 violations | 0 / 0 / 0 (627 nets, 18,235 cells, 734 tracks) | 0 / 0 / 0 (627 nets, 18,269 cells, 734 tracks) | 0 / 0 / 0 (634 nets, 17,993 cells, 734 tracks) | own rule check |
-| DRC, LVS | no marker beyond a stock block's | 0, LVS 7 of 7 | 0, LVS 7 of 7 | 0, LVS 7 of 7 | sign-off |
-| Throughput | >= 3.98 messages per cycle | 4.00 | 4.00 | 4.00 | bench workload |
-| Queue drop, uniform addresses | about 0.13% (estimate) | 0.163% | 0.163% | 0.163% | bench drops |
-| Message to trigger line | <= 11 cycles | 10 for every message | 10 | 10 (release 1.1's RTL) | specification, bench |
-| Cells | about 50,000 (ceiling 100,000) | 48,467 synthesized, 59,259 placed | 48,363 synthesized, 59,426 placed | 48,350 synthesized, 59,958 placed | sign-off |
-| ECO size | goals of signoff/cte_eco.toml | -- | 601 added, 434 removed, 35 resized, 3 moved, 1,816 nets rerouted | -- (new layout) | sign-off frozen and goals |
-| Frozen edge | no change | -- | ports, pins, pin order, outline, clock tree: 0 changes against 1.0 | ports, pins, pin order, outline: 0 changes against 1.1 | sign-off frozen |
-| Coverage | 90% of lines and branches | 99.7% / 98.7% | 99.7% / 98.7% | 99.7% / 98.7% | sign-off |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Protocol model check | every property | release 1.0 rows flag a legal link (INV_CONFLICT) | pass, six runs, longest 208 s | release 1.1's rows | `make model` on ad45bd3, doc/model_check.rst |
+| Target | Limit | Release 1.0 (W9) | Release 1.1, ECO (W9) | Release 1.2, 900 MHz (W9) | Release 1.3, spares (W11) | Check |
+|---|---|---|---|---| --- |---|
+| core_clk at SS (0.63 V, 100 C) | 850 MHz (1.0, 1.1), 900 MHz (1.2, 1.3), setup slack >= 0 | +35.8 ps | +30.5 ps | +44.3 ps at 1.111 ns | +43.6 ps at 1.111 ns | sign-off |
+| Hold, functional and shift | >= 0 at SS, TT, FF | +9.2 ps (FF) | +9.9 ps (FF) | +7.3 ps (FF) | +5.7 ps (FF) | sign-off |
+| Setup and hold uncertainty | 35 ps, 8 ps | in the SDC | in the SDC | in the SDC | in the SDC | constraints/ |
+| core_clk insertion | <= 350 ps | 284.6 / 209.4 / 168.2 ps (SS / TT / FF) | 286.8 / 210.8 / 169.2 ps | 297.3 / 221.0 / 179.8 ps | 297.3 / 221.0 / 179.9 ps | own clock report |
+| core_clk skew | <= 80 ps | 47.1 / 39.7 / 35.4 ps | 46.5 / 39.3 / 35.0 ps | 49.3 / 41.8 / 40.1 ps | 48.3 / 41.9 / 40.2 ps | same |
+| Input / output delay | 470 ps / 530 ps, 3.2 ns on trig_clk pins | met | met | met, `evt_ready` +44.3 ps | met, `evt_ready` +43.6 ps | sign-off slack and clocks |
+| SLVT share | <= 35% of cells | 2.0% (1,212 of 59,259) | 2.1% (1,220 of 59,426) | 2.9% (1,722 of 59,958) | 2.7% (1,722 of 63,607) | own script |
+| Starting utilization | 52% | 52.2% on the frozen outline | same outline (frozen) | 52.2% on the same outline | 52.2% without spares, 53.7% with them | own floorplan check |
+| Die area (frozen outline) | 22,230 to 22,240 um2 | 22,236.19 um2 | 22,236.19 um2 | 22,236.19 um2 | 22,236.19 um2 | sign-off goals |
+| Power at the workload | none (recorded) | 84.14 mW | 84.22 mW (register files 62.14) | 88.06 mW (register files 64.78) | 88.13 mW (register files 64.78) | sign-off |
+| Static IR drop | <= 3% per rail | 2.52% VSS (17.7 mV) | 2.52% VSS (17.7 mV) | 2.63% VSS (18.4 mV) | 2.63% VSS (18.4 mV) | sign-off |
+| Manufacturability rules | 0 violations | 0 / 0 / 0 (627 nets, 18,235 cells, 734 tracks) | 0 / 0 / 0 (627 nets, 18,269 cells, 734 tracks) | 0 / 0 / 0 (634 nets, 17,993 cells, 734 tracks) | 0 / 0 / 0 (634 nets, 18,636 cells, 734 tracks) | own rule check |
+| DRC, LVS | no marker beyond a stock block's | 0, LVS 7 of 7 | 0, LVS 7 of 7 | 0, LVS 7 of 7 | 0, LVS 7 of 7 | sign-off |
+| Throughput | >= 3.98 messages per cycle | 4.00 | 4.00 | 4.00 | 4.00 | bench workload |
+| Queue drop, uniform addresses | about 0.13% (estimate) | 0.163% | 0.163% | 0.163% | 0.163% | bench drops |
+| Message to trigger line | <= 11 cycles | 10 for every message | 10 | 10 (release 1.1's RTL) | 10 | specification, bench |
+| Cells | about 50,000 (ceiling 100,000) | 48,467 synthesized, 59,259 placed | 48,363 synthesized, 59,426 placed | 48,350 synthesized, 59,958 placed | 48,350 synthesized, 63,607 placed (3,649 spares and ties) | sign-off |
+| ECO size | goals of signoff/cte_eco.toml | -- | 601 added, 434 removed, 35 resized, 3 moved, 1,816 nets rerouted | -- (new layout) | 3,649 added, 0 removed, resized or moved, 970 nets rerouted | sign-off frozen and goals |
+| Frozen edge | no change | -- | ports, pins, pin order, outline, clock tree: 0 changes against 1.0 | ports, pins, pin order, outline: 0 changes against 1.1 | ports, pins, pin order, outline, placement: 0 changes against 1.2 | sign-off frozen |
+| Coverage | 90% of lines and branches | 99.7% / 98.7% | 99.7% / 98.7% | 99.7% / 98.7% | 99.7% / 98.7% | sign-off |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Protocol model check | every property | release 1.0 rows flag a legal link (INV_CONFLICT) | pass, six runs, longest 208 s | release 1.1's rows | release 1.1's rows | `make model` on ad45bd3, doc/model_check.rst |
 
 Figures that rest on the register files' timing are estimates, because the
 kit gives them a typical view only, derated by 10% at every corner.
+
+## Release 1.3 (spare cells)
+
+Release 1.3 is release 1.2's routed layout with 179 groups of spare cells in
+its free sites, so that a later logic fix can be made in the metal layers
+alone, with the base layers kept. Its function, clock, outline, pins, pin
+order and every cell of release 1.2 are kept, and so is every limit of the
+specification (signoff/cte_spare.toml includes the grade's locked limits and
+compares ports, pins, pin order, outline and placement with release 1.2's
+routed layout). The plan is section 17 of the specification, written before
+the first run and revised after a fresh review (findings R44 to R53 in
+doc/design_review.rst).
+
+The spare stage (flow/spare.tcl, `make spare-final`) places two groups beside
+each register file, sized so that either holds the largest share of a
+sample fix (one changed row of the transition table) that any bank takes,
+one group for each unit of the data flow, and then groups for reach until
+every cell lies within 12 um of a spare of each type of the small mix. All
+spares are LVT, their inputs are tied low (16 inputs at most for each tie
+cell) and their outputs are open. The 32 spare flops are stitched into the
+scan chains, four for each, on the ungated clock leaf of the member they
+precede. In all, 2,955 spares and 694 tie cells take 328.4 um2, and the
+starting utilization is 52.2% without them and 53.7% with them. No repair
+was needed, and the router moved 970 nets.
+
+W11 (`make spare-signoff`) gave SIGNOFF PASS with 29 checks, and every own
+check passed: setup +43.6 ps at SS (release 1.2: +44.3 ps), hold +5.7 ps at
+FF (+7.3 ps), power 88.13 mW (88.06 mW) with 3 uW more leakage, and the
+same static drop. `make spare-estimate` maps the sample fix's 392 new cells
+onto the spares: every cell finds a spare of its type, the longest added
+wire is 11 to 26 um per bank, and every bank keeps at least +43.2 ps at SS
+by the flow's timer (runs/spare.rst, section 4). scripts/spare_near.tcl
+also lists the nearest groups and their free spares for any cell or net.
+The metal-only stage itself is the next job.
+
+![Release 1.3 (run U3, the layout of W11): every spare cell in red, two bank groups beside each register file and the groups for reach over the core](doc/layout_spare.png)
 
 ## Release 1.2 (900 MHz grade)
 
@@ -163,8 +202,8 @@ earlier release run, R1, of commit 1b4ef6a, which differs only in the
 protocol models and documents, gave the same result.
 
 The hand-off views are built by `make handoff` (after `make signoff` or
-`make release`) into build/handoff/, now from the 900 MHz grade's layout
-(an earlier release's with `HANDOFF_BUILD`, `HANDOFF_RTL`, `HANDOFF_SDC`,
+`make release`) into build/handoff/, now from release 1.3's layout (an
+earlier release's with `HANDOFF_BUILD`, `HANDOFF_RTL`, `HANDOFF_SDC`,
 `HANDOFF_PERIOD_PS` and `HANDOFF_SPEF_DIR` set to its build folder,
 sources, constraints, period and parasitics): the GDS with fill, the LEF abstract,
 Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner,
@@ -181,6 +220,21 @@ MemInv conflict, found afterwards, is what release 1.1 removes.
 
 ## Open
 
+* Release 1.3's spares reach every cell within 12 um, which keeps 14.6 ps
+  on the thinnest families (+43.6 ps) only for a fix that replaces a cell.
+  A fix that adds a cell there does not fit, and the sample fix's longest
+  wires (11 to 26 um) are longer than the reach, because some of its cells
+  sit on nets that run between banks. The estimate takes one detour off the
+  slack of the path before the fix and does not time the new logic.
+* The 32 spare flops cover about half the core within reach. A fix that
+  adds a register far from them pays the detour on D and on Q (finding
+  R48).
+* Release 1.3's hold at FF is +5.7 ps on `lane3_msg[84]`, 2.6 ps under
+  release 1.2's lane inputs, because a spare flop shares that register's
+  leaf. It is now the thinnest hold margin.
+* Cell area in 10 um bins is over 60% in 41 bins against 31 in release 1.2
+  (fullest 74.9%). Routing is clean, and the specification's 60% was a
+  placement target.
 * The 900 MHz grade closes with +44.3 ps of setup at SS on the `evt_ready`
   input and +7.3 ps of hold at FF (`scan_in[7]` to the trigger reset
   synchronizer); the lane inputs keep +8.3 ps of hold at FF. These are the
@@ -246,19 +300,24 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the testbench of release 1.0 and, on the patched copy, of release
-1.1 (with its mutants), the 900 MHz grade's lock and design checks, the flow
-through placement, the equivalence check of the placed netlist against the
+1.1 (with its mutants), the 900 MHz grade's lock and design checks, a
+reading of release 1.3's configuration (`signoff validate`; its design
+description and bench are the grade's, and its layout needs the grade's
+routed database, so CI runs no check of it), the flow through placement, the equivalence check of the placed netlist against the
 RTL, the floorplan and scan check, the scan shift and four-state
 simulations, and the early sign-off of the placed design. The grade has
 release 1.1's function and bench, so the bench of release 1.1 is the
 grade's. `make signoff` rebuilds release 1.0 from RTL to GDS, applies the
-ECO to its routed database, builds the 900 MHz grade, and runs the whole
-sign-off and the project's own checks on all three layouts. `make
-grade-signoff` does this for the grade alone. `make release` does the same
-with the release bars and adds the hand-off views of the grade and their
-checks. `make handoff` writes the views alone (the grade's by default),
-`make eco-source` writes the patched copy and `make grade-final` the
-grade's layout. `make model` runs the protocol model check (Debian package
+ECO to its routed database, builds the 900 MHz grade and release 1.3's
+spares on it, and runs the whole sign-off and the project's own checks on
+all four layouts. `make grade-signoff` does this for the grade alone and
+`make spare-signoff` for release 1.3 alone. `make release` does the same
+with the release bars and adds the hand-off views of release 1.3 and their
+checks. `make handoff` writes the views alone (release 1.3's by default,
+release 1.2's with `HANDOFF_BUILD=build/cte_900`), `make eco-source` writes
+the patched copy, `make grade-final` the grade's layout, `make spare-final`
+release 1.3's, `make spare-trial` the sample fix's trial synthesis and
+`make spare-estimate` its estimate on the spares. `make model` runs the protocol model check (Debian package
 rumur) outside CI.
 
 The project needs the installed sign-off command `signoff`, whose verdict
@@ -279,7 +338,8 @@ result and is never committed.
 | [doc/integration.rst](doc/integration.rst) | pin order, hand-off views and integration notes |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs and their records |
 | [runs/closure.rst](runs/closure.rst) | closing runs of the tracker rule change, W7's worst paths |
-| [runs/release.rst](runs/release.rst) | release runs R1 to R4 |
+| [runs/release.rst](runs/release.rst) | release runs R1 to R5 of releases 1.0 to 1.2 |
 | [runs/eco.rst](runs/eco.rst) | functional ECO of release 1.1: estimate, trials, W8 |
 | [runs/grade.rst](runs/grade.rst) | 900 MHz grade, release 1.2: timing plan, trial G1, power and drop |
+| [runs/spare.rst](runs/spare.rst) | spare cells, release 1.3: trials, sign-off against release 1.2, spares by type and region, sample fix estimate |
 | [eco/](eco) | patch series of release 1.1 |
