@@ -862,11 +862,12 @@ pins, pin order, outline and placement with release 1.2's routed layout
 (signoff/cte_spare.toml, [frozen]).
 
 The spare stage places each group at its centre and legalizes the spares
-into the free sites beside it, with the padding rule applied, connects the
-ties, the clocks and the chains, and routes the new and changed nets
-incrementally. Setup below 10 ps and hold below 5 ps are repaired, as in the
-ECO stages, with release 1.2's cells locked. The fill and the views follow
-the release 1.0 scripts.
+into the free sites beside it, with the padding rule applied and every
+release 1.2 cell locked, connects the ties, the clocks and the chains, and
+routes the new and changed nets incrementally. Setup below 10 ps and hold
+below 5 ps would be repaired, as in the ECO stages, with every cell held
+untouchable so that the repair can only add buffers. Release 1.3's layout
+needed no repair. The fill and the views follow the release 1.0 scripts.
 
 17.2 Reach
 ----------
