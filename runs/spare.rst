@@ -167,6 +167,41 @@ gives every group with its placed centre.
 4 Sample fix on the spares
 ==========================
 
+The sample fix's patch takes the cells below in each bank, counted by the
+cone outputs that each cell feeds (``make spare-trial``). The last column
+is what one bank group holds of each type.
+
+.. code-block:: text
+
+   Type           0     1     2     3     4     5     6     7   Bank group
+   INVx1         11    11     4     4     5     9     9     8           11
+   AO21x1         3     6     6     8     3     6     4     7            8
+   AO32x1         4     5     8     4     4     3     4     4            8
+   OR2x2          1     4     3     5     4     5     5     6            6
+   OA332x1        2     3     2     3     3     3     3     3            3
+   OR3x1          5     2     4     3     3     1     1     0            5
+   AND5x1         1     2     2     2     3     3     3     2            3
+   AND2x2         1     2     4     1     2     2     5     0            5
+   OA211x2        2     1     3     3     3     1     2     2            3
+   AND3x1         1     3     2     3     2     0     3     1            3
+   OA331x1        1     3     1     3     1     2     1     3            3
+   OAI21x1        2     2     2     2     1     1     1     3            3
+   OA21x2         3     0     1     1     4     2     2     0            4
+   AND4x1         1     2     2     0     2     1     2     1            2
+   NAND2x1        3     1     2     0     2     0     1     1            3
+   AO332x1        3     1     1     1     2     0     0     1            3
+   NOR2x1         3     1     1     0     2     1     1     0            3
+   AO331x1        1     2     1     0     1     1     1     1            2
+   AO221x1        1     1     0     1     0     2     0     1            2
+   OA33x2         0     1     1     1     0     2     0     1            2
+   AO33x2         0     0     0     1     2     0     1     1            2
+   AOI21x1        0     0     1     0     0     0     0     0            1
+   OA222x2        0     0     0     0     0     1     0     0            1
+   OA22x2         1     0     0     0     0     0     0     0            1
+   OR4x1          1     0     0     0     0     0     0     0            1
+   OR5x1          1     0     0     0     0     0     0     0            1
+   All           52    53    51    46    49    46    49    46           89
+
 ``make spare-estimate`` runs scripts/spare_near.tcl on the stage's
 database. It places each cell of the sample fix's patch at the mean of the
 cells on its existing nets, assigns it by its cone outputs to a bank, and
@@ -189,13 +224,20 @@ longest wire timed on a spare AO21x1.
    7           46/46  area108 area109 bank3a bank7a bank7b                       19.63      81.0      37.8      43.2
 
 Every cell of the fix finds a spare of its type, and every bank keeps at
-least +43.2 ps by this estimate. The longest wires, 11 to 26 um, are longer
+least +43.2 ps by this estimate. Each bank takes 37 to 45 of its spares from
+one of its own groups, and its longest wire goes to an OR2x2 or NAND2x1 of a
+neighbouring bank's group, nearer than its own. The longest wires, 11 to 26 um, are longer
 than the 12 um reach, because the patch wires some new cells to nets that
 run between banks (one of them to all eight), and OR2x2 and OR3x1, which
 the fix takes most, are only in bank groups. The estimate takes one detour
 off the slack of the path before the fix. It does not time the new logic,
 several spares in series, or detours beyond 30 um, where the timer's tables
 end. Those are for the metal-only stage to route and sign-off to judge.
+
+The script stops with exit status 2 and no table on a target that is not in
+the database (``spare_near: cannot run: unknown target no_such_cell: no
+instance or net of that name``), on a fix given without parasitics, and on
+an edit line of the fix that it does not read.
 
 5 Not checked
 =============
