@@ -226,7 +226,8 @@ longest wire timed on a spare AO21x1.
 Every cell of the fix finds a spare of its type, and every bank keeps at
 least +43.2 ps by this estimate. Each bank takes 37 to 45 of its spares from
 one of its own groups, and its longest wire goes to an OR2x2 or NAND2x1 of a
-neighbouring bank's group, nearer than its own. The longest wires, 11 to 26 um, are longer
+neighbouring bank's group, the nearest free one of its type when its turn
+came. The longest wires, 11 to 26 um, are longer
 than the 12 um reach, because the patch wires some new cells to nets that
 run between banks (one of them to all eight), and OR2x2 and OR3x1, which
 the fix takes most, are only in bank groups. The estimate takes one detour
