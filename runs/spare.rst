@@ -230,7 +230,7 @@ neighbouring bank's group, the nearest free one of its type when its turn
 came. The longest wires, 11 to 26 um, are longer
 than the 12 um reach, because the patch wires some new cells to nets that
 run between banks (one of them to all eight), and OR2x2 and OR3x1, which
-the fix takes most, are only in bank groups. The estimate takes one detour
+the fix takes often, are only in bank groups. The estimate takes one detour
 off the slack of the path before the fix. It does not time the new logic,
 several spares in series, or detours beyond 30 um, where the timer's tables
 end. Those are for the metal-only stage to route and sign-off to judge.
