@@ -10,8 +10,9 @@ Release 1.0 is commit f6cdc24. Its release run is R2 (section 2). R1, on
 an earlier commit with the same RTL, flow and constraints, came first. R3
 (section 3) is the first release run of release 1.0 and its functional
 ECO, release 1.1, together, R4 (section 4) the release run of release
-1.1, commit b05d66c, and R5 (section 5) the release run of release 1.2,
-the 900 MHz grade, commit dbeb6a4.
+1.1, commit b05d66c, R5 (section 5) the release run of release 1.2, the
+900 MHz grade, commit dbeb6a4, and R6 (section 6) the release run of
+release 1.3, the spare cells, commit 3f51a8c.
 
 1 R1: make release of 1b4ef6a
 =============================
@@ -220,3 +221,56 @@ checksums as W8's, and the grade's the same as W9's. CI (``.ci/run``, which
 calls ``make test``) passed on dbeb6a4 from a clean clone with an empty
 HOME in 19 minutes 50 seconds. Commit dbeb6a4 is release 1.2, tagged
 ``v1.2``.
+
+6 R6: make release of 3f51a8c, release 1.3
+==========================================
+
+R6 is ``make release`` from a clean clone of commit 3f51a8c with an empty
+build folder and an empty HOME. It rebuilt release 1.0, applied the ECO of
+release 1.1, built the 900 MHz grade and release 1.3's spares on the
+grade's routed database, ran ``signoff run --release`` on all four
+configurations, wrote the hand-off views from release 1.3's layout, and ran
+every own check on the four layouts and every view check on release 1.3's,
+each on R6's own parasitics. It took 99 minutes, beside a CI run for the
+first 18. All four configurations gave SIGNOFF PASS, and each record
+comparison passed 17 of 17 items against runs/signoff.csv, so releases 1.0
+and 1.1 repeat W8, the grade repeats W9 and release 1.3 repeats W11:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_msgs_per_cycle=4 bench_queue_drop_pct=0.163 synth_cells=48350
+            die_area_um2=22236 core_area_um2=21579 cell_area_um2=9947.1
+            wire_length_um=5.5552e+05 power_mw=88.134 period_ns=1.111
+            setup_slack_ns=0.043608 hold_slack_ns=0.0057 timed_endpoints=50694
+            exceptions=9 excepted_endpoints=34 max_delays_ns=1.111
+   SIGNOFF PASS cte_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   Releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade) and 1.3 (spare cells) of cte (logs in build/signoff/release_checks)
+   cte      signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   cte_eco  signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   cte_900  signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   cte_spare signoff            PASS  SIGNOFF PASS, exit 0, report PASS
+   all      layout             PASS  checksums of the layouts
+   cte_900  slvt-share         PASS  slvt_share_pct 2.9 (1722 of 59958 cells, limit 35%) PASS
+   cte_spare handoff            PASS  RULES PASS
+   cte_spare clock-report       PASS  clock_report PASS (limits 350 ps insertion, 80 ps skew)
+   cte_spare slvt-share         PASS  slvt_share_pct 2.7 (1722 of 63607 cells, limit 35%) PASS
+   cte_spare scan-sim           PASS  SCAN PASS
+   cte_spare check-floorplan    PASS  FLOORPLAN PASS
+   cte_spare check-abstract     PASS  ABSTRACT PASS
+   cte_spare check-view-timing  PASS  VIEW TIMING PASS: 36 figures at FF within 2.5 ps or 1%, largest difference 0.68 ps
+   cte_spare check-netlist      PASS
+   cte_spare check-pin-tables   PASS  PIN TABLES PASS: doc/integration.rst agrees with build/handoff/cte.lef
+
+Release 1.0 closed with 29 checks and the others with 30. The rules, clock
+report, SLVT share, scan shift, four-state and floorplan checks passed on
+all four layouts (the excerpt above leaves most of those lines out). The
+view timing of release 1.3 differed from the timer on the routed netlist by
+at most 1.01, 0.91 and 0.68 ps at SS, TT and FF, the abstract has the
+outline 188.028 x 118.260 um and 557 pins, and the routed netlist with its
+spares was proven equal to release 1.1's RTL. The routed DEF files of
+releases 1.0, 1.1 and 1.2 have the same checksums as those of W9's build,
+and release 1.3's the same as W11's. CI (``.ci/run``, which calls ``make
+test``) passed on 3f51a8c from a clean clone with an empty HOME in 18
+minutes 15 seconds. Commit 3f51a8c is release 1.3, tagged ``v1.3``.

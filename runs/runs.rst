@@ -54,6 +54,7 @@ V1     20        sign-off        --      --     --      --        --     --     
 U3     20        spare stage     +33.1   0      +6.5    0         0      --           revised plan after review; release 1.3
 V2     20        sign-off        +43.6   0      +5.7    0         0      9,947        U3: every check but the record passes
 W11    20        spare-signoff   +43.6   0      +5.7    0         0      9,947        release 1.3 recorded, equals V2
+R6     20        make release    +43.6   0      +5.7    0         0      9,947        release 1.3, 3f51a8c; all four equal W9, W11
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -71,7 +72,7 @@ partial. The records are:
 * closure.rst: the clean repeat C2 of W6, the runs of the tracker rule
   change E1 and E2, and the closing run W7 with its worst paths.
 * release.rst: the release runs R1 and R2 of release 1.0, R3 and R4
-  of both releases, and R5 of all three.
+  of both releases, R5 of all three and R6 of all four.
 * eco.rst: the functional ECO of release 1.1, its size estimate, the trial
   runs T1 to T3 and the recorded run W8.
 * grade.rst: the 900 MHz grade, release 1.2: its timing plan, the trial G1
@@ -80,13 +81,13 @@ partial. The records are:
   sign-off runs V1 and V2, the recorded run W11 and the sample fix's
   estimate.
 
-For W2, C1, W3, W4 to W11, C2, G1, V2, R1, R2 and R5, "Area" is the sign-off figure of standard-cell
+For W2, C1, W3, W4 to W11, C2, G1, V2, R1, R2, R5 and R6, "Area" is the sign-off figure of standard-cell
 area in um2. W8's slack and area are the ECO's; its release 1.0 figures
 equal W7's. G1, W9, W10 and R5's slack and area are the 900 MHz grade's, at 1,111 ps;
 W9's release 1.0 and 1.1 figures equal W8's. G1 is the full sign-off of the
 grade's first layout, built in the working build folder. U1 to U3 ran the
 spare stage on the grade's routed database, and their slack is the flow's
-own; V2 and W11's slack and area are release 1.3's. T1 to T3 ran the ECO stage in build folders of their own, and
+own; V2, W11 and R6's slack and area are release 1.3's. T1 to T3 ran the ECO stage in build folders of their own, and
 their slack is the flow's own. I1 ran in a copy of the flow; its grid is the committed one.
 A1 and K1 to K3 ran in a build folder of their own, and their slack is the
 flow's own. T2 is sign-off's slack check alone on the K3 layout with the

@@ -13,19 +13,18 @@ release 1.3 is that layout with spare cells for later metal-only fixes.
 ![Layout of run W7: the ten register files, the ingress and match region to the west, the tracker banks between the macro rows, the FIFO and trigger domain to the east, and the clock wiring on M6 (horizontal) and M7 (vertical)](doc/layout.png)
 
 **Status: release 1.3, the 900 MHz layout with spare cells, SIGNOFF PASS in
-run W11 (`make spare-signoff` in the working build folder, on the sources
-of commit 9961278), with every own check passing on its layout.** Its release
-run from a clean clone is described under "Release 1.3 (spare cells)".
-Release 1.2, the 900 MHz grade, is SIGNOFF PASS in release run R5 (`make
-release` of commit dbeb6a4, tagged `v1.2`) and in run W9, with releases 1.1
-and 1.0 SIGNOFF PASS beside it. W9 is `make signoff` from a clean checkout
-of commit 761b02c. It rebuilt release 1.0 and release 1.1 (the functional
-ECO) with the figures recorded for them in W8, and built and signed off the
-grade: SIGNOFF PASS for signoff/cte.toml, signoff/cte_eco.toml and
-signoff/cte_900.toml, and every own check passed on all three layouts. CI
-(`.ci/run`, which calls `make test`) passed from a clean clone with an
-empty HOME on 761b02c in 17 min 35 s and on dbeb6a4 in 19 min 50 s. What is
-open is listed under "Open".
+release run R6 (`make release` of commit 3f51a8c from a clean clone,
+tagged `v1.3`), with releases 1.2, 1.1 and 1.0 SIGNOFF PASS beside it.** R6
+rebuilt all four releases from committed files with an empty build folder
+and an empty HOME, gave SIGNOFF PASS for signoff/cte.toml,
+signoff/cte_eco.toml, signoff/cte_900.toml and signoff/cte_spare.toml with
+every record comparison passing, and every own and view check passed.
+Release 1.3's figures were first recorded by run W11 (`make spare-signoff`
+in the working build folder, on the sources of commit 9961278), and R6
+repeated them. Releases 1.0 to 1.2 repeat run W9 (`make signoff` from a
+clean checkout of commit 761b02c). CI (`.ci/run`, which calls `make test`)
+passed from a clean clone with an empty HOME on 3f51a8c in 18 min 15 s.
+What is open is listed under "Open".
 
 ## Targets and results
 
@@ -93,7 +92,8 @@ starting utilization is 52.2% without them and 53.7% with them. No repair
 was needed, and the router moved 970 nets.
 
 W11 (`make spare-signoff`) gave SIGNOFF PASS with 29 checks, and every own
-check passed: setup +43.6 ps at SS (release 1.2: +44.3 ps), hold +5.7 ps at
+check passed, and release run R6 repeated it with the release bars (30
+checks): setup +43.6 ps at SS (release 1.2: +44.3 ps), hold +5.7 ps at
 FF (+7.3 ps), power 88.13 mW (88.06 mW) with 3 uW more leakage, and the
 same static drop. `make spare-estimate` maps the sample fix's 392 new cells
 onto the spares: every cell finds a spare of its type, the longest added
@@ -101,6 +101,17 @@ wire is 11 to 26 um per bank, and every bank keeps at least +43.2 ps at SS
 by the flow's timer (runs/spare.rst, section 4). scripts/spare_near.tcl
 also lists the nearest groups and their free spares for any cell or net.
 The metal-only stage itself is the next job.
+
+Release 1.3 is commit 3f51a8c, tagged `v1.3`. Its release run, R6, is `make
+release` from a clean clone of that commit with an empty build folder and an
+empty HOME (99 minutes). It built all four releases, ran `signoff run
+--release` on the four configurations, wrote the hand-off views from release
+1.3's layout, and ran every own check on the four layouts and every view
+check on release 1.3's. All four gave SIGNOFF PASS (29, 30, 30 and 30
+checks), every record comparison passed 17 of 17 against runs/signoff.csv,
+every own and view check passed (largest view-timing difference 1.01 ps),
+and the routed DEF files equal W9's and W11's (runs/release.rst, section 6).
+Later commits change only documents and the run records.
 
 ![Release 1.3 (run U3, the layout of W11): every spare cell in red, two bank groups beside each register file and the groups for reach over the core](doc/layout_spare.png)
 
@@ -338,7 +349,7 @@ result and is never committed.
 | [doc/integration.rst](doc/integration.rst) | pin order, hand-off views and integration notes |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs and their records |
 | [runs/closure.rst](runs/closure.rst) | closing runs of the tracker rule change, W7's worst paths |
-| [runs/release.rst](runs/release.rst) | release runs R1 to R5 of releases 1.0 to 1.2 |
+| [runs/release.rst](runs/release.rst) | release runs R1 to R6 of releases 1.0 to 1.3 |
 | [runs/eco.rst](runs/eco.rst) | functional ECO of release 1.1: estimate, trials, W8 |
 | [runs/grade.rst](runs/grade.rst) | 900 MHz grade, release 1.2: timing plan, trial G1, power and drop |
 | [runs/spare.rst](runs/spare.rst) | spare cells, release 1.3: trials, sign-off against release 1.2, spares by type and region, sample fix estimate |
