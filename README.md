@@ -246,6 +246,10 @@ MemInv conflict, found afterwards, is what release 1.1 removes.
 * Cell area in 10 um bins is over 60% in 41 bins against 31 in release 1.2
   (fullest 74.9%). Routing is clean, and the specification's 60% was a
   placement target.
+* `make signoff` over the four configurations was not run as one run since
+  release 1.3 was added. W11 ran its recipe for release 1.3 alone (`make
+  spare-signoff`), and R6 ran all four with the release bars. `make
+  release` now takes about 99 minutes on this machine.
 * The 900 MHz grade closes with +44.3 ps of setup at SS on the `evt_ready`
   input and +7.3 ps of hold at FF (`scan_in[7]` to the trigger reset
   synchronizer); the lane inputs keep +8.3 ps of hold at FF. These are the
