@@ -880,16 +880,16 @@ with the kit's Liberty on a chain of LVT AO21x1 cells, the commonest cell
 of the release 1.1 ECO, with 0.173 fF/um and 32 ohm/um (the platform's
 signal wire values), one input pin on each leg, and 5% added for OCV. The
 table below gives it for a spare of the path's own flavour and for an RVT
-spare in place of an LVT cell.
+spare in place of an LVT cell, whose own delay is 8.8 ps longer.
 
 ============  ==================  ==================
 Distance um   LVT spare, ps       RVT spare, ps
 ============  ==================  ==================
-5             12.9                14.6 + 8.7
-8             20.0                22.8 + 8.7
-10            24.8                28.4 + 8.7
-12            29.7                34.0 + 8.7
-15            36.8                42.0 + 8.7
+5             12.9                14.6 + 8.8
+8             20.0                22.8 + 8.8
+10            24.8                28.4 + 8.8
+12            29.7                34.0 + 8.8
+15            36.8                42.0 + 8.8
 ============  ==================  ==================
 
 The thinnest families of the grade (*Guingamp-CTE 900 MHz speed grade*,
