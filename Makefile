@@ -21,16 +21,25 @@ SIGNOFF_SPEF_DIR := $(SIGNOFF_RUN)/parasitics
 
 include flow/handoff.mk
 
-.PHONY: all test ci bench eco-bench grade-check early model check-floorplan signoff
+.PHONY: all test ci ci-layout bench eco-bench grade-check early model check-floorplan signoff
 
 all: place
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-test: ci
+# The three sign-off benches run beside the layout checks, which run one
+# after the other in a make of their own, since they share the build folder
+# and the netlist checks do not name the placed netlist as a prerequisite.
+CI_JOBS ?= 4
 
-ci: bench eco-bench grade-check flow-ci equiv check-floorplan scan-sim xprop early
+test:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(CI_JOBS) --output-sync=target ci
+
+ci: bench eco-bench grade-check ci-layout
+
+ci-layout:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j1 flow-ci equiv check-floorplan scan-sim xprop early
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench

@@ -55,6 +55,7 @@ U3     20        spare stage     +33.1   0      +6.5    0         0      --     
 V2     20        sign-off        +43.6   0      +5.7    0         0      9,947        U3: every check but the record passes
 W11    20        spare-signoff   +43.6   0      +5.7    0         0      9,947        release 1.3 recorded, equals V2
 R6     20        make release    +43.6   0      +5.7    0         0      9,947        release 1.3, 3f51a8c; all four equal W9, W11
+W12    20        make signoff    +43.6   0      +5.7    0         0      9,947        all four SIGNOFF PASS, d065a73; record as is
 =====  ========  ==============  ======  =====  ======  ========  =====  ===========  ==========================================
 
 Placement slack is with ideal clocks. Hold before the clock tree (P1, P2) is
@@ -81,15 +82,25 @@ partial. The records are:
   sign-off runs V1 and V2, the recorded run W11 and the sample fix's
   estimate.
 
-For W2, C1, W3, W4 to W11, C2, G1, V2, R1, R2, R5 and R6, "Area" is the sign-off figure of standard-cell
+For W2, C1, W3, W4 to W12, C2, G1, V2, R1, R2, R5 and R6, "Area" is the sign-off figure of standard-cell
 area in um2. W8's slack and area are the ECO's; its release 1.0 figures
 equal W7's. G1, W9, W10 and R5's slack and area are the 900 MHz grade's, at 1,111 ps;
 W9's release 1.0 and 1.1 figures equal W8's. G1 is the full sign-off of the
 grade's first layout, built in the working build folder. U1 to U3 ran the
 spare stage on the grade's routed database, and their slack is the flow's
-own; V2, W11 and R6's slack and area are release 1.3's. T1 to T3 ran the ECO stage in build folders of their own, and
+own; V2, W11, R6 and W12's slack and area are release 1.3's. T1 to T3 ran the ECO stage in build folders of their own, and
 their slack is the flow's own. I1 ran in a copy of the flow; its grid is the committed one.
 A1 and K1 to K3 ran in a build folder of their own, and their slack is the
 flow's own. T2 is sign-off's slack check alone on the K3 layout with the
 new trig_clk delay. E1 and E2 ran sign-off's slack group (E1 with electrical
 and clocks, E2 with crossings) on layouts built in a folder of their own.
+
+W12 is ``make signoff`` from a clean clone of commit d065a73 with an empty
+build folder and an empty HOME. It rebuilt all four releases, and each of
+signoff/cte.toml, signoff/cte_eco.toml, signoff/cte_900.toml and
+signoff/cte_spare.toml gave SIGNOFF PASS (28, 29, 29 and 29 checks; the
+record is written, not compared, without the release bars). The rules,
+clock report, SLVT share, scan shift, four-state and floorplan checks
+passed on all four layouts. The figures it wrote with ``--record`` left
+runs/signoff.csv unchanged. It took 2 hours 26 minutes, the first 27 of
+them beside a CI run.

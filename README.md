@@ -22,7 +22,9 @@ every record comparison passing, and every own and view check passed.
 Release 1.3's figures were first recorded by run W11 (`make spare-signoff`
 in the working build folder, on the sources of commit 9961278), and R6
 repeated them. Releases 1.0 to 1.2 repeat run W9 (`make signoff` from a
-clean checkout of commit 761b02c). CI (`.ci/run`, which calls `make test`)
+clean checkout of commit 761b02c). W12, `make signoff` of all four from a
+clean clone of commit d065a73, gave SIGNOFF PASS on each with the same
+figures (runs/runs.rst). CI (`.ci/run`, which calls `make test`)
 passed from a clean clone with an empty HOME on 3f51a8c in 18 min 15 s.
 What is open is listed under "Open".
 
@@ -246,10 +248,10 @@ MemInv conflict, found afterwards, is what release 1.1 removes.
 * Cell area in 10 um bins is over 60% in 41 bins against 31 in release 1.2
   (fullest 74.9%). Routing is clean, and the specification's 60% was a
   placement target.
-* `make signoff` over the four configurations was not run as one run since
-  release 1.3 was added. W11 ran its recipe for release 1.3 alone (`make
-  spare-signoff`), and R6 ran all four with the release bars. `make
-  release` now takes about 99 minutes on this machine.
+* The whole runs are long on this machine: `make signoff` took 2 h 26 min
+  in W12 (its first 27 minutes beside a CI run), with each of the four
+  `signoff run` calls taking about half an hour one after the other, and
+  `make release` took 99 minutes in R6.
 * The 900 MHz grade closes with +44.3 ps of setup at SS on the `evt_ready`
   input and +7.3 ps of hold at FF (`scan_in[7]` to the trigger reset
   synchronizer); the lane inputs keep +8.3 ps of hold at FF. These are the
@@ -320,7 +322,9 @@ reading of release 1.3's configuration (`signoff validate`; its design
 description and bench are the grade's, and its layout needs the grade's
 routed database, so CI runs no check of it), the flow through placement, the equivalence check of the placed netlist against the
 RTL, the floorplan and scan check, the scan shift and four-state
-simulations, and the early sign-off of the placed design. The grade has
+simulations, and the early sign-off of the placed design. The three
+sign-off bench runs go side by side with the layout checks, which run one
+after the other (`CI_JOBS` make jobs, four by default). The grade has
 release 1.1's function and bench, so the bench of release 1.1 is the
 grade's. `make signoff` rebuilds release 1.0 from RTL to GDS, applies the
 ECO to its routed database, builds the 900 MHz grade and release 1.3's
