@@ -25,7 +25,9 @@ repeated them. Releases 1.0 to 1.2 repeat run W9 (`make signoff` from a
 clean checkout of commit 761b02c). W12, `make signoff` of all four from a
 clean clone of commit d065a73, gave SIGNOFF PASS on each with the same
 figures (runs/runs.rst). CI (`.ci/run`, which calls `make test`)
-passed from a clean clone with an empty HOME on 3f51a8c in 18 min 15 s.
+passed from a clean clone with an empty HOME on 3f51a8c in 18 min 15 s,
+and on 869d897, with the bench runs beside the layout checks, in 11 min
+45 s on this machine (27 min 57 s on d065a73 one after the other).
 What is open is listed under "Open".
 
 ## Targets and results
