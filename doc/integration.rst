@@ -919,27 +919,29 @@ MemRdS or MemRdA, and the host has one request of a line outstanding.
 ========
 
 Each domain has its own reset pin, synchronized by two flops in its domain,
-and a reset of one domain alone leaves the other running. No port takes or
-gives a transfer while the logic behind it is in reset. The exact behaviour
-is given in *Guingamp-CTE interface*, section 8, and is summarized here for
-the neighbours.
+and a reset of one domain alone leaves the other running. A reset takes
+effect at the third rising edge of its domain's clock at which its pin is
+low, and the domain runs on until then. Each pin must be held low for at
+least four cycles of its own clock, and that clock must run meanwhile. No
+port takes or gives a transfer while the logic behind it is in reset. The
+exact behaviour is given in *Guingamp-CTE interface*, section 8, and is
+summarized here for the neighbours.
 
 For the core reset, edge 0 is the first rising edge of core_clk at which
 ``core_rst_n`` is high. Every bank then writes its 128 entries, one per
 cycle, before the first message is taken. The ports behave as below.
 
 =============================  ==============================================  ==============================================
-Port                           While ``core_rst_n`` is low, and until          First transfer after the reset
-                               edge 132
+Port                           From the third core_clk edge with               First transfer after the reset
+                               ``core_rst_n`` low until edge 132
 =============================  ==============================================  ==============================================
 ``lane0`` to ``lane3``         ignored, configuration packets too              sample at edge 132 is the first one taken
-``trig_line``                  low                                             pulse after edge 142, for a message of the
-                                                                               first sample
-``evt_valid``, ``evt_data``    ``evt_valid`` low, FIFO and read-back queue     first record written at edge 142 at the
-                               emptied                                         earliest, shown by edge 144
+``trig_line``                  low                                             first pulse after edge 143 at the earliest
+``evt_valid``, ``evt_data``    ``evt_valid`` low, FIFO and read-back queue     first record written at edge 143 at the
+                               emptied                                         earliest, shown by edge 145
 ``evt_ready``                  no effect, because ``evt_valid`` is low         first edge with ``evt_valid`` high
-``bp_trig_out``                low within three trig_clk cycles of the reset   pulse within five trig_clk cycles of a
-                               reaching the core flops                         ``trig_line[0]`` to ``[3]`` pulse
+``bp_trig_out``                low within three trig_clk cycles of the core    pulse within five trig_clk cycles of a
+                               reset taking effect                             ``trig_line[0]`` to ``[3]`` pulse
 ``bp_trig_in``                 still registered by the trigger domain; the     a rising edge after the hold-off reaches the
                                edge detect is held off for four core_clk       sequence stage 3 to 5 core_clk cycles after
                                cycles after the reset ends                     the trig_clk edge that samples it
@@ -949,7 +951,8 @@ The trigger reset is synchronized by two flops into trig_clk and by two
 more into core_clk. The ports behave as below.
 
 =============================  ==============================================  ==============================================
-Port                           While ``trig_rst_n`` is low                     First transfer after the reset
+Port                           From the third trig_clk edge with               First transfer after the reset
+                               ``trig_rst_n`` low until the reset ends
 =============================  ==============================================  ==============================================
 ``bp_trig_out``                low, handshakes returned to 0 on both sides,    pulse for a trigger line pulse after the end
                                trigger pulses meanwhile not carried            of the reset has reached the core domain

@@ -500,7 +500,8 @@ the sequencer if its stop bit is set. At most one advance happens per cycle.
 ``trig_line[i]`` is high for exactly one cycle for each advance whose mask
 has bit i. For a message sampled at edge T that causes the advance, the line
 is high after edge T+10, whatever its wait in the bank queue. All trigger
-lines are low during reset and the clearing sweep.
+lines are low from the edge at which a core reset takes effect until the end
+of the clearing sweep (section 8.1).
 
 5 Ordering and contention
 =========================
@@ -587,13 +588,15 @@ A configuration packet is decoded at edge T+1 of its sample T.
 * ``PROGRAM`` and the counter limits are written only while the sequencer is
   stopped in the cycle before the decode edge. Other writes to them are
   refused and counted. An accepted write takes effect at edge T+2, one edge
-  after its decode, because these registers lie in the sequencer.
+  after its decode, because these registers lie in the sequencer, so the
+  sequencer update at edge T+3 is the first to use it.
 * A write to ``SEQ_CTRL`` takes effect in the sequencer update at edge T+9,
   the sequence stage of its own sample: a start clears both counters and
   enters state 0, and that update already runs the program; a stop holds the
-  state and counters, and that update no longer runs it. The results of
-  sample T and of every later sample are judged under the new setting, and
-  those of earlier samples under the old one.
+  state and counters, and that update no longer runs it. Every write of 1
+  starts the program, also while it runs. The results of sample T and of
+  every later sample are judged under the new setting, and those of earlier
+  samples under the old one.
 * A write to a read-only or unmapped address, and a configuration opcode
   other than 0 and 1, is refused and counted.
 
@@ -745,6 +748,22 @@ Bits     Width  Field
 8 Clocks and resets
 ===================
 
+Each reset pin is asynchronous to its clock and passes two flops of its own
+domain, whose output resets the domain's other flops at their next edge. A
+reset takes effect at the third rising edge of its domain's clock at which
+its pin is low. Until then the domain runs on: records are still
+transferred, trigger lines and ``bp_trig_out`` still pulse, and inputs are
+still taken. After power-up the outputs of a domain are undefined until its
+reset takes effect.
+
+Each reset pin must be held low for at least four cycles of its own clock,
+and that clock must run meanwhile. Four cycles give at least three sampled
+edges even when the first edge misses the falling pin. A trigger reset low at
+fewer than three edges can make ``bp_trig_out`` pulse twice for one trigger
+line pulse, or carry a trigger line pulse from before the reset more than five
+trig_clk cycles after it, and a domain whose clock does not run while its pin
+is low is not reset.
+
 8.1 Core reset
 --------------
 
@@ -752,23 +771,36 @@ Bits     Width  Field
 edge of core_clk at which ``core_rst_n`` is high. After it, every bank writes
 all 128 entries with both sides unknown, one per cycle. Samples at edges 0 to 131
 are ignored. The sample at edge 132 is the first one accepted (E0 in
-section 6). While ``core_rst_n`` is low and until edge 132, ``evt_valid`` and
-all trigger lines are low, configuration packets are ignored and every
-register holds its reset value. A core reset empties the event FIFO, the bank
-queues, the results in flight and the read-back queue, and clears a pending
-gap bit.
+section 6). From the third core_clk edge at which ``core_rst_n`` is low until
+edge 132, ``evt_valid`` and all trigger lines are low, configuration packets
+are ignored and every register holds its reset value. A core reset empties
+the event FIFO, the bank queues, the results in flight and the read-back
+queue, and clears a pending gap bit.
+
+After a core reset the sequencer is stopped and every program word is 0. A
+trigger line pulse or a trigger record therefore needs a program word and a
+start, which are two configuration packets and so two samples. The earliest
+advance is the sequencer update at edge 142, from a start in sample 133: its
+trigger lines pulse after edge 143 and its trigger record is written at edge
+143. A read in sample 132 joins the read-back queue at edge 142 and is
+written at edge 143. The first record is thus written at edge
+143 at the earliest and shown by edge 145 (section 5.6), and no message of
+sample 132 can make a trigger line pulse or a trigger record.
 
 A core reset alone leaves the trigger domain running. It returns the request
 of every output handshake to 0, and ``bp_trig_out`` goes low within three
-trig_clk cycles of the reset reaching the core flops and stays low until the
-core reset ends.
+trig_clk cycles of the core reset taking effect and stays low until the core
+reset ends.
 
 8.2 Trigger reset
 -----------------
 
 ``trig_rst_n`` is synchronized by two flops into trig_clk, and by two more
-into core_clk. While it is low ``bp_trig_out`` is low, the handshakes return
-to 0 on both sides, and ``bp_trig_in`` is ignored. A trigger reset alone
+into core_clk. From the third trig_clk edge at which ``trig_rst_n`` is low
+until the trigger reset ends, ``bp_trig_out`` is low, the handshakes return to
+0 on both sides, and ``bp_trig_in`` is ignored. A level of ``bp_trig_in``
+loaded at the first or second of the edges at which the pin is low is still
+carried, and a rising one makes its event (section 8.3). A trigger reset alone
 leaves the core domain running: tracking, matching, records and
 ``trig_line`` carry on.
 

@@ -317,10 +317,18 @@ time merges into the first pulse, because two triggers three core cycles apart
 Each clock domain has its own reset pin, synchronized by a two-flop
 ``cte_reset_sync`` in its domain. Every other flop has a synchronous reset or
 none. The reset pins are asynchronous and are bounded by set_max_delay of
-1.176 ns into their synchronizers.
+1.176 ns into their synchronizers. The synchronizer's output reaches the
+other flops' D inputs, so a domain takes its reset at the third rising edge
+of its clock at which its pin is low, and runs on until then. The request
+synchronizers of the output handshakes have no reset, so the trigger side
+must stay in reset until a request that the core has cleared has crossed
+back, or it would start a pulse from the old request. Each pin therefore has
+the minimum width, with its clock running, that *Guingamp-CTE interface*,
+section 8, gives.
 
-A reset of one domain alone has the effects listed below. The exact edges are
-given in *Guingamp-CTE interface*, section 8.
+A reset of one domain alone has the effects listed below, from the edge at
+which it takes effect. The exact edges are given in *Guingamp-CTE
+interface*, section 8.
 
 ===========================  ===========================================  ===========================================
 Item                         ``core_rst_n`` alone                         ``trig_rst_n`` alone
@@ -341,11 +349,12 @@ No port accepts a transfer while the logic behind it is in reset. The lanes
 are ignored until the sweep has finished. ``evt_valid`` stays low, so
 ``evt_ready`` has no effect. ``bp_trig_in`` is ignored while the trigger
 domain is in reset, and its edge detect is held off after either reset so that
-a reset of one domain alone makes no event. ``bp_trig_out`` is low while
-either domain is in reset.
+a reset of one domain alone makes no event. ``bp_trig_out`` is low while the
+trigger domain is in reset, and from three trig_clk cycles after a core reset
+takes effect until the core reset ends.
 
-The testbench run ``resets`` applies each reset alone in mid-traffic and makes
-an access in the first cycle after each reset ends.
+The testbench runs ``core_reset`` and ``trig_reset`` apply each reset alone in
+mid-traffic and make an access in the first cycle after each reset ends.
 
 8 Modes and test
 ================
