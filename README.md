@@ -26,8 +26,9 @@ base layers, the clock tree, the edge or the layers V5 to M9 against
 release 1.3's routed layout. Releases 1.0 to 1.3 repeat R6 and W12
 (runs/runs.rst). CI (`.ci/run`, which calls `make test`), which now also
 runs release 1.4's bench and mutants, passed from a clean clone with an
-empty HOME on 5df00b3 in 14 min 2 s, and on 684274e in 16 min 25 s beside
-release run R7 (11 min 45 s on 869d897, before release 1.4). What is open is listed under "Open".
+empty HOME on 308ffa2 in 5 min 56 s, on 5df00b3 in 14 min
+2 s, and on 684274e in 16 min 25 s beside release run R7 (11 min 45 s on
+869d897, before release 1.4). What is open is listed under "Open".
 
 ## Targets and results
 
